@@ -1,0 +1,201 @@
+Pileus-RMDEC interface
+======================
+
+The block takes frames of channel LLRs on its LLR port, decodes each with the
+code that was selected when RUN rose, and sends each decoded message on its
+message port. Software selects the code, starts and stops the block, and reads
+status over AHB-Lite. Everything below is what is seen at the ports.
+
+Ports
+-----
+
+=====================  ====  =======  =====  ==================================================
+Port                   Dir   Width    Clock  Function
+=====================  ====  =======  =====  ==================================================
+``clk``                in    1        -      core clock, 125 MHz
+``rst_n``              in    1        -      core reset, active low, asynchronous assertion
+``llr_valid``          in    1        clk    a beat is offered
+``llr_data``           in    32       clk    four LLRs; byte q is LLR ``4t + q`` of beat t
+``llr_ready``          out   1        clk    the block takes a beat at an edge where valid
+                                             and ready are 1
+``msg_valid``          out   1        clk    a message word is offered
+``msg_data``           out   32       clk    message word
+``msg_last``           out   1        clk    last word of a message
+``msg_ready``          in    1        clk    the consumer takes the word
+``hclk``               in    1        -      fabric clock, 100 MHz
+``hresetn``            in    1        hclk   fabric reset, active low, released on ``hclk``
+``hsel``               in    1        hclk   AHB-Lite slave select
+``haddr``              in    12       hclk   byte address
+``htrans``             in    2        hclk   transfer type
+``hwrite``             in    1        hclk   write
+``hsize``              in    3        hclk   transfer size
+``hburst``             in    3        hclk   burst type (not used)
+``hprot``              in    4        hclk   protection (not used)
+``hwdata``             in    32       hclk   write data
+``hready``             in    1        hclk   previous transfer done
+``hreadyout``          out   1        hclk   always 1: no wait states
+``hresp``              out   1        hclk   always 0: OKAY
+``hrdata``             out   32       hclk   read data
+``irq``                out   1        hclk   interrupt, active high, level
+``test_mode``          in    1        -      1 in scan test: bypasses the reset synchronizers
+``scan_en``            in    1        -      1 to shift the scan chains
+``scan_in``            in    16       -      scan chain inputs (chain 15 on ``hclk``)
+``scan_out``           out   16       -      scan chain outputs
+=====================  ====  =======  =====  ==================================================
+
+In functional use ``test_mode`` and ``scan_en`` are 0.
+
+LLR port
+--------
+
+A frame of RM(r,m) is ``2^m / 4`` beats; beat ``t`` carries channel LLRs
+``4t`` to ``4t+3``, LLR ``4t + q`` in bits ``8q + 7 .. 8q``, as 8-bit two's
+complement (positive means bit 0 is more likely; -128 is taken as -127). There
+is no frame marker: frames follow each other back to back, and the first beat
+after RUN rises is beat 0 of a frame.
+
+- ``llr_ready`` is 0 while the core is in reset, while RUN is 0 (see below), and
+  when the skid buffer has fewer than 2 free entries. It comes from a flop.
+- When RUN falls in the middle of a frame, the block takes the rest of that
+  frame and then lowers ``llr_ready``. Because ready is registered, a beat can
+  be taken in the cycle after the frame's last beat. That beat is kept as beat
+  0 of the next run; it starts no frame and does not hold BUSY.
+- With both frame buffers full, the skid buffer fills and ``llr_ready`` falls
+  until a buffer is released.
+
+Message port
+------------
+
+Each decoded codeword gives one message of ``ceil(k/32)`` words, where ``k`` is
+the code's message length (table below). Bit ``b`` of word ``w`` is message bit
+``32w + b``; bits at or beyond ``k`` are 0. ``msg_last`` marks the last word.
+Once ``msg_valid`` is 1, the word and ``msg_last`` hold until it is taken.
+``msg_ready`` may stay low for any time; decoding then stops before it would
+overwrite an unsent message, and no message is lost.
+
+====  ====  ====  ====  ====  ====
+k     m=6   m=7   m=8   m=9   m=10
+====  ====  ====  ====  ====  ====
+r=0   1     1     1     1     1
+r=1   7     8     9     10    11
+r=2   22    29    37    46    56
+r=3   42    64    93    130   176
+====  ====  ====  ====  ====  ====
+
+Messages leave in the order of their frames. A core reset ends a message in
+progress without ``msg_last``.
+
+Registers
+---------
+
+Registers are 32 bits wide, at word addresses. Every access is taken as a 32-bit
+access whatever ``hsize`` says. Reads of unused bits and of unused addresses
+return 0; writes to them are ignored. Every transfer completes with no wait
+state and an OKAY response.
+
+=======  ==========  ====  =========================================================
+Offset   Name        Type  Reset
+=======  ==========  ====  =========================================================
+0x000    CTRL        RW    0x00000000
+0x004    CODE        RW    0x00000A03 (RM(3,10))
+0x008    STATUS      mix   0x00000001 (BUSY is 1 until the core's state is known)
+0x00C    COUNT       RO    0x00000000
+0x010    METRIC      RO    0x00000000
+=======  ==========  ====  =========================================================
+
+CTRL
+
+=====  ==============  ===========================================================
+Bit    Field           Function
+=====  ==============  ===========================================================
+0      RUN             1 starts decoding. A write of 1 is ignored while BUSY is 1.
+                       A write of 1 with an unsupported CODE sets ERROR and leaves
+                       RUN at 0.
+1      DONE_IE         DONE drives ``irq``
+2      ERROR_IE        ERROR drives ``irq``
+3      CORE_RESET_IE   CORE_RESET drives ``irq``
+=====  ==============  ===========================================================
+
+CODE
+
+=======  =====  ==========================================================
+Bits     Field  Function
+=======  =====  ==========================================================
+1:0      R      order r, 0 to 3
+11:8     M      log2 of the length, 6 to 10; other values are unsupported
+=======  =====  ==========================================================
+
+A write is ignored while RUN or BUSY is 1. The core takes CODE at the rise of
+RUN; a change of code needs a stop (RUN = 0), BUSY to fall, the write, and RUN = 1.
+
+STATUS
+
+====  ===========  ====  ==========================================================
+Bit   Field        Type  Function
+====  ===========  ====  ==========================================================
+0     BUSY         RO    decoding or a message pending (from the rise of RUN until
+                         RUN is 0 and every accepted frame's message has been sent)
+1     DONE         W1C   a codeword has been decoded (set at its last prune)
+2     ERROR        W1C   RUN was written to 1 with an unsupported code
+3     CORE_RESET   W1C   the core has been reset (set when ``rst_n`` is seen low)
+====  ===========  ====  ==========================================================
+
+A sticky bit that is set by an event and cleared by a write in the same cycle
+stays set. ``irq`` is the registered OR of each sticky bit with its enable.
+
+COUNT holds the number of codewords decoded since the fabric reset, wrapping at
+2^32. METRIC bits 16:0 hold the final path metric of the best path of the last
+decoded codeword (0 after a fabric reset); COUNT and METRIC change together with
+DONE.
+
+Read after write
+~~~~~~~~~~~~~~~~
+
+A read whose address phase is the data phase of a write to the same register
+returns the value after that write, with write-one-to-clear applied and with any
+event of that cycle included. A read and an event in the same cycle return the
+value before the event.
+
+Resets
+------
+
+=========  ========================================================  ===========================
+Reset      Effect                                                    Minimum low time
+=========  ========================================================  ===========================
+``rst_n``  the core drops every frame and message in flight and      8 ``clk`` and 4 ``hclk``
+           empties both frame buffers; ``llr_ready`` and ``msg_valid``  cycles
+           are 0 from assertion until the core runs again; the
+           registers keep their values and CORE_RESET is set. After
+           release the core waits for RUN and starts at beat 0.
+``hresetn`` registers, RUN and ``irq`` clear; the core finishes the   8 ``hclk`` and 4 ``clk``
+           frame in progress as after a stop and sends its message;  cycles
+           no done event is raised for it in the cleared registers'
+           COUNT unless it completes after the fabric has settled.
+=========  ========================================================  ===========================
+
+- No port accepts a transfer while the logic behind it is in reset: ``llr_ready``
+  is 0 during a core reset, and the AHB slave is held in reset by ``hresetn``.
+- An AHB transfer whose address phase is in the first ``hclk`` cycle after
+  ``hresetn`` rises completes normally.
+- No reset alone raises DONE or increments COUNT: after either reset the fabric
+  re-reads the core's done toggle without taking it as an event, until 4 ``hclk``
+  cycles after both resets are released.
+- After a fabric reset, BUSY reads 1 until the core's BUSY has crossed, so RUN
+  can't be restarted while the core still finishes an old frame.
+
+Requests that meet
+------------------
+
+=======================================  ===================================================
+Case                                     Outcome
+=======================================  ===================================================
+RUN = 1 written while BUSY is 1          ignored; RUN keeps its value
+CODE written while RUN or BUSY is 1      ignored
+RUN = 0 written mid-frame                the frame in progress completes and is decoded
+W1C write and the same bit's event       the bit stays set
+Write then read of one register          the read returns the new value
+Core reset during a message              the message ends without ``msg_last``
+Core reset in any cycle of the RUN       the core rereads RUN after the reset; CTRL keeps
+crossing                                 RUN, and decoding starts with a new frame
+Both resets together                     as each alone; no done event
+=======================================  ===================================================

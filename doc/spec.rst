@@ -1,0 +1,485 @@
+Pileus-RMDEC specification
+==========================
+
+Pileus-RMDEC is a soft-decision list decoder for Reed-Muller codes RM(r,m), with
+m from 6 to 10 and r from 0 to 3. It keeps a list of 8 paths and decodes by
+recursive Plotkin splitting. It is one flat block in IHP SG13G2 with a 125 MHz
+core clock, a 100 MHz AHB-Lite fabric clock and twelve single-port SRAMs. The
+ports and registers are specified in ``interface.rst``; this document covers the
+algorithm, the number formats, the schedule, the units, the clocks and resets,
+and the floorplan.
+
+Algorithm
+---------
+
+A node RM(r,l) receives an LLR vector ``L`` of length ``n = 2^l``. Its codeword
+is ``c = (u xor v, u)``: positions ``i < n/2`` hold ``u[i] xor v[i]`` and
+positions ``i + n/2`` hold ``u[i]``, where ``v`` is a codeword of the v-child
+RM(r-1,l-1) and ``u`` one of the u-child RM(r,l-1). The v-child is decoded
+first.
+
+- Split: ``Lv[i] = f(L[i], L[i+n/2])``, with ``f(a,b) = s * min(|a|,|b|)`` and
+  ``s = -1`` exactly when one of ``a`` and ``b`` is negative.
+- Merge, once every path has decided its ``v``:
+  ``Lu[i] = sat(L[i+n/2] + L[i])`` where ``v[i] = 0`` and
+  ``sat(L[i+n/2] - L[i])`` where ``v[i] = 1``. ``sat`` clamps to -127..127.
+- A node is a leaf when r = 0 (repetition leaf), r = l (full-rate leaf), or
+  r = 1 and l <= 5 (first-order leaf of 4 to 32 points). Other nodes are
+  internal. The tree is walked depth first, v-child before u-child.
+- The hard decision of an LLR is 1 when it is negative and 0 otherwise.
+
+RM(3,10) has 45 internal nodes and 46 leaves: 28 first-order, 10 repetition
+and 8 full-rate. Every leaf has at least 4 points.
+
+Leaves and candidates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each leaf gives every path two candidates, rank 0 (best) and rank 1 (second).
+A candidate has a penalty, the sum of ``|L[i]|`` over the positions where its
+codeword differs from the hard decision, and up to 8 leaf message bits.
+
+===============  ==========================================================  =============================
+Leaf             Candidates                                                  Leaf message bits
+===============  ==========================================================  =============================
+Repetition,      ``P0`` = sum of ``|L|`` over negative ``L`` (codeword 0),   bit 0 = b
+``2^k`` points   ``P1`` = sum of ``L`` over positive ``L`` (codeword 1).
+                 Rank 0 is b = 0 when ``P0 <= P1``, else b = 1.
+Full-rate,       Rank 0 is the hard decision, penalty 0. Rank 1 flips the    bit i = codeword bit i,
+``2^k`` points   position of least ``|L|`` (lowest index on ties), penalty   i < 2^k
+(k = 2, 3)       that ``|L|``.
+First-order,     ``F[j] = sum over i < 2^k of L[i] (-1)^popcount(i & j)``,   bit 0 = b,
+``2^k`` points   searched for ``j < 2^k`` only. ``S`` = sum of ``|L[i]|``.  bit 1 + t = bit t of j
+(k = 2..5)       Rank 0 takes j1, the j of largest ``|F[j]|``; rank 1 takes
+                 j2, the largest among the other j. Ties go to the lower j.
+                 b = 1 when ``F[j] < 0``. Penalty ``(S - |F[j]|) / 2``.
+                 Codeword bit i = b xor popcount(i & j) mod 2.
+===============  ==========================================================  =============================
+
+The first-order transform is 32 points wide. A leaf of ``2^k < 32`` points is
+zero-padded, and its outputs ``j >= 2^k`` repeat the lower ones, so they are
+never searched.
+
+Path list and pruning
+~~~~~~~~~~~~~~~~~~~~~
+
+There are 8 slots. Each holds a valid bit and a 17-bit path metric. A codeword
+starts with slot 0 valid at metric 0 and slots 1 to 7 invalid. At each leaf,
+candidate ``c = 2 * slot + rank`` has metric ``metric[slot] + penalty`` (modulo
+2^17) and the valid bit of its slot. The pruner orders the 16 candidates by the
+key (valid first, then lower metric, then lower ``c``) and keeps the first 8.
+Survivor ``t`` (``t = 0`` is the best) is written to slot ``t`` with its
+parent slot ``c >> 1``, its rank ``c & 1``, its valid bit and its metric. The
+list therefore grows 1, 2, 4, 8 over the first three leaves, and after the last
+leaf slot 0 holds the best path and slot 1 the second best.
+
+A valid path's metric never exceeds 1024 x 127 = 130,048, so it fits 17 bits
+without saturation. The order among invalid candidates does not reach any
+output.
+
+Message
+~~~~~~~
+
+A path's message is the concatenation of its leaf message bits in decoding
+order, leaf bit 0 first. RM(r,m) has ``k = sum over i <= r of C(m,i)`` message
+bits (176 for RM(3,10)). The decoded message is slot 0's after the last leaf.
+It leaves in ``ceil(k/32)`` words: bit ``b`` of word ``w`` is message bit
+``32w + b``, and bits at or beyond ``k`` are 0.
+
+The encoder used by the testbench and the model is the exact inverse: leaf
+message bits give leaf codewords as in the table, and ``c = (u xor v, u)``
+combines them up the tree.
+
+Number formats
+--------------
+
+=========================  ==================================================
+Quantity                   Format
+=========================  ==================================================
+Channel LLR                8-bit two's complement. -128 is taken as -127.
+Stage LLR                  8-bit two's complement, -127..127, 8 to a word
+First-order transform      14-bit two's complement (``|F| <= 32 x 127``)
+Penalty, path metric       17-bit unsigned
+Slot valid bit             1 bit per slot, the pruner's most significant key
+Ties in the pruner         lower candidate index wins
+=========================  ==================================================
+
+Data layout and schedule
+------------------------
+
+All eight paths run in lockstep. Slot ``p`` owns stage bank ``Sp``.
+
+Stage arrays
+~~~~~~~~~~~~
+
+The input of an internal node at level ``l`` (``N = 2^l`` LLRs) is stored in
+region ``l`` of a bank, ``N/8`` words of 64 bits. Group ``G(g)`` is the four
+elements ``4g .. 4g+3``. Word ``w`` holds ``G(w)`` in bytes 0 to 3 and
+``G(w + N/8)`` (elements ``4w+q+N/2``) in bytes 4 to 7, element ``q`` of a
+group in byte ``q``. One word therefore holds four split or merge pairs.
+
+=======  ============  =======
+Level    Region base   Words
+=======  ============  =======
+9        0             64
+8        64            32
+7        96            16
+6        112           8
+5        120           4
+4        124           2
+3        126           1
+=======  ============  =======
+
+Each path has a pointer table ``ptr[p][l]`` (3 bits for each level 3 to 9): the
+bank that holds path p's array at level l. A pass reads the source region
+through the pointer and writes only its own bank. At its start a pass sets
+``ptr[p][l] = p`` for every level that it writes. Pruning copies pointer rows
+(``ptr[t][*] = ptr[parent(t)][*]``) and never LLRs. All paths use the same
+address in a cycle, so each bank is read once and its word is broadcast
+through the read crossbar.
+
+Passes
+~~~~~~
+
+A pass reads the input array of an internal node (level ``ls``, ``S = 2^ls``
+elements) and produces the input of one of its children (level ``ls - 1``)
+by split or merge. Source word ``w`` gives output group ``G(w)``. The pass
+visits the words in bit-reversed order, ``w = bitrev(cnt)`` over ``ls - 3``
+bits, so that the top index bits change fastest. Then:
+
+- two successive cycles (``cnt = 2c'`` and ``2c'+1``) give the two groups of
+  output word ``bitrev(c')``, which is written when complete;
+- the same two groups are the pairs of the next split, so the split of the
+  output can be computed in the same pass, and so on downwards.
+
+The pass that writes an array also computes the splits below it: 4 lanes per
+path for the pass's own output, 2 for the split below it (one group every two
+cycles), 1 for the next (one group every four cycles) and 1 for the one after
+(one group every eight cycles). The chain follows v-children only. It stops at
+a leaf, whose inputs are streamed to the leaf engines and never stored, or after
+the third fused level, whose array is stored and later read by a split pass.
+
+The root reads the frame buffer, whose word ``t`` holds the channel LLRs
+``4t .. 4t+3`` of one frame. A root pass reads words ``t`` and ``t + n/8`` for
+each output group, 2 LLR pairs a cycle, and writes the banks meanwhile.
+
+Bank traffic is single-port: a cycle is a read cycle or a write cycle for all
+banks. Writes of completed words are queued and take the next cycle with no
+read pending.
+
+Re-encoder
+~~~~~~~~~~
+
+A merge needs the v-child's codeword, 4 bits a cycle for each path, in the
+order in which the pass visits its groups. A codeword of level ``j`` (``2^j``
+bits) is stored as ``2^(j-2)`` nibbles in that order: nibble ``c`` holds
+positions ``4g .. 4g+3`` with ``g = bitrev(c)`` over ``j - 2`` bits, and word
+``c / 8`` of the region holds nibble ``c`` in bits ``4 (c mod 8) + 3 .. 4 (c mod 8)``.
+
+Each slot has a v-region and a u-region for each level 2 to 9, 32 words of 32
+bits each. RE0 holds slots 0 to 3 and RE1 slots 4 to 7, 64 words a slot: the
+v-regions in words 0 to 31 and the u-regions in words 32 to 63. Within a set,
+level 9 takes words 0 to 15, level 8 16 to 23, level 7 24 to 27, level 6 28 to
+29, level 5 word 30, and levels 4, 3 and 2 share word 31 (bits 0 to 15, 16 to
+23 and 24 to 27). The v-regions have a pointer table ``ptrc[p][j]`` like the
+stage memory; u-regions are always the path's own.
+
+- A leaf's codeword is written by each survivor into its own slot after the
+  prune, in the v-region of its level when the leaf is a v-child and the
+  u-region when it is a u-child, and ``ptrc[t][k] = t``.
+- When a u-child node U at level ``j`` completes, a stored combine writes its
+  codeword ``(v xor u, u)`` into the u-region ``j`` of the own slot, reading
+  the v-region ``j-1`` through the pointer and the u-region ``j-1`` of the own
+  slot. Nibble ``2c'`` of the result is ``v[c'] xor u[c']`` and nibble
+  ``2c'+1`` is ``u[c']``.
+- When a v-child V at level ``l-1`` completes, no combine runs. The merge at
+  its parent (level ``l``) reads V's halves in the same way, streams the
+  interleaved nibbles to the lanes, and writes them into the v-region ``l-1``
+  of the own slot (``ptrc[p][l-1] = p``). A v-child that is a leaf is read as
+  stored.
+- Codewords that no later merge needs (the nodes on the last u-chain from the
+  root) are neither written nor combined.
+
+Walk
+~~~~
+
+The sequencer walks the tree with a level counter and one direction bit per
+level.
+
+.. code-block:: text
+
+   visit(N):
+     if N is a leaf:
+        the pass that produced N's input streamed it to the leaf engines
+        rank, prune, write the leaf codeword if needed, update the message store
+        return
+     if N's v-child input was not produced by fusion: split pass on N
+     visit(N.v)
+     merge pass on N (v bits from the re-encoder)
+     visit(N.u)
+     if N is a u-child and its codeword is needed: stored combine on N
+
+Pruning copies both pointer tables and the message store. The first prune of a
+codeword waits until the previous codeword's message has left the message store.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The model (``model/rmdec_model.py``) schedules every supported code, with the
+costs below, and prints each cycle count. RM(3,10) must come out at 2,700 or
+less at three leaf engines.
+
+===========================  ===================================================
+Step                          Cycles
+===========================  ===================================================
+Root pass                     4 + ``2^m / 4`` (frame buffer bound)
+Other pass                    4 + reads (``S/8``) + stored words written
+Stored combine, level j       2 + ``2^j / 4``
+Merge stream                  within the pass when the re-encoder keeps up
+First-order leaf              ``ceil(8 / LEAF_ENGINES)`` + 7 transform and
+                              search + 3 prune + re-encoder write
+Repetition, full-rate leaf    2 + 3 prune + re-encoder write
+Re-encoder leaf write         ``max(1, 2^k / 32)`` words for each path, two
+                              memories in parallel
+===========================  ===================================================
+
+Units
+-----
+
+The top is ``rmdec`` with the parameter ``LEAF_ENGINES`` (3 planned, 1 to 4
+accepted). One module per file under ``rtl/``.
+
+==========================  ===============================================================
+Module                      Function
+==========================  ===============================================================
+``rmdec_ingest``            LLR port, 8-entry skid buffer, frame buffers FB0 and FB1, frame
+                            handshake with the sequencer
+``rmdec_sequencer``         tree walk, passes, leaves, prunes, combines, done event
+``rmdec_stage_mem``         banks S0 to S7, DOUT flops, pointer table, read crossbar
+``rmdec_lanes``             64 lanes: split and merge, fused splits, write assembly, leaf
+                            input stream
+``rmdec_leaf_direct``       repetition and full-rate candidates
+``rmdec_fht_engine``        32-point transform, best two, penalties; engine ``e`` serves
+                            the paths ``p`` with ``p mod LEAF_ENGINES = e``
+``rmdec_pruner``            candidate registers, 16-to-8 ranking, metric and valid registers
+``rmdec_reencoder``         RE0 and RE1, codeword pointer table, leaf writes, combines,
+                            v-bit stream
+``rmdec_message``           per-slot message store, message assembly, 2-entry output skid
+``rmdec_ahb_regs``          AHB-Lite slave and registers on ``hclk``
+``rmdec_cdc``               crossings between ``clk`` and ``hclk``
+``rmdec_sram_512x64``       wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist
+``rmdec_sram_256x32``       wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+``rmdec_clock_gate``        wrapper of sg13g2_slgcp_1
+``rmdec_sync``              2-flop synchronizer
+``rmdec_reset_sync``        reset synchronizer, asserted asynchronously, released on ``clk``
+==========================  ===============================================================
+
+Interfaces between units
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All signals below are on ``clk`` and active high unless named ``_n``. A pulse
+lasts one cycle. ``P`` is 8 (slots).
+
+Frame buffer and frame handshake (``rmdec_ingest`` to ``rmdec_sequencer``):
+
+=====================  =====  ============================================================
+Signal                 Dir    Meaning
+=====================  =====  ============================================================
+``frame_valid``        out    a complete frame waits in buffer ``frame_buf``
+``frame_buf``          out    0 for FB0, 1 for FB1
+``frame_r[1:0]``,      out    the code captured at the rise of RUN for this frame
+``frame_m[3:0]``
+``frame_release``      in     pulse: the sequencer has finished reading that buffer
+``fb_rd_en``           in     read request
+``fb_rd_addr[7:0]``    in     word address in buffer ``frame_buf``
+``fb_rd_data[31:0]``   out    data, two cycles after the request (from the DOUT flops)
+``ingest_busy``        out    a frame is being received or waits to be decoded
+=====================  =====  ============================================================
+
+Leaf input stream (``rmdec_lanes`` to ``rmdec_fht_engine`` and ``rmdec_leaf_direct``):
+
+========================  ===  ==============================================================
+Signal                    Dir  Meaning
+========================  ===  ==============================================================
+``leaf_start``            out  pulse before the first group of a leaf
+``leaf_kind[1:0]``        out  0 repetition, 1 full-rate, 2 first-order; held for the leaf
+``leaf_k[3:0]``           out  log2 of the leaf size; held for the leaf
+``leaf_in_valid``         out  one group of 4 elements for every path
+``leaf_in_group[7:0]``    out  group index g (elements 4g to 4g+3 of the leaf input)
+``leaf_in_llr[255:0]``    out  element q of path p in bits ``8(4p+q) + 7 .. 8(4p+q)``
+``leaf_in_last``          out  with the leaf's last group
+========================  ===  ==============================================================
+
+Candidates (leaf units to ``rmdec_pruner``), one port set for each path p:
+
+===========================  ===  ============================================================
+Signal                       Dir  Meaning
+===========================  ===  ============================================================
+``cand_wr[p]``               in   write path p's two candidates
+``cand_pen0/1[p][16:0]``     in   penalties of rank 0 and rank 1
+``cand_bits0/1[p][7:0]``     in   leaf message bits of rank 0 and rank 1
+``cands_done``               in   pulse from the leaf units: all 8 paths are written
+``prune_go``                 in   pulse from the sequencer: rank now
+``prune_first``              in   held with ``prune_go``: the prior is slot 0 valid at metric 0
+``prune_last``               in   held with ``prune_go``: last leaf of the codeword
+``prune_done``               out  pulse: survivors written
+``surv_parent[p][2:0]``      out  parent slot of survivor p, held until the next prune
+``surv_rank[p]``             out  rank of survivor p
+``surv_bits[p][7:0]``        out  leaf message bits of survivor p
+``slot_valid[p]``            out  valid bit of slot p
+``metric[p][16:0]``          out  path metric of slot p
+``cw_done``                  out  pulse with ``prune_done`` when ``prune_last`` was set
+===========================  ===  ============================================================
+
+The pruner registers the 16 candidate metrics in the cycle after ``prune_go``,
+registers the 120 pairwise comparisons in the next, and writes the survivors in
+the one after that: ``prune_done`` comes three cycles after ``prune_go``.
+
+Message store (``rmdec_message``): it takes ``prune_done``, ``prune_first``,
+``surv_parent``, ``surv_bits`` and ``leaf_nbits[3:0]`` (message bits of the
+current leaf, held by the sequencer from ``prune_go`` to ``prune_done``), and
+``cw_done`` with ``msg_k[7:0]`` (the codeword's message length). It gives
+``msg_store_free`` (the last codeword's message has been copied out of the
+store, so a first prune may run) and ``message_busy``.
+
+Re-encoder commands (``rmdec_sequencer`` to ``rmdec_reencoder``):
+
+=======================  ===  ===============================================================
+Signal                   Dir  Meaning
+=======================  ===  ===============================================================
+``re_cmd_valid``         in   a command is offered; taken when ``re_cmd_ready`` is 1
+``re_cmd_ready``         out  the re-encoder is idle
+``re_cmd_op[1:0]``       in   0 leaf write, 1 stored combine, 2 merge stream
+``re_cmd_level[3:0]``    in   leaf level, combine level, or the merge's level l
+``re_cmd_dest``          in   leaf write: 0 v-region, 1 u-region
+``re_cmd_vleaf``         in   merge stream: the v-child is a leaf
+``re_cmd_leaf_kind[1:0]``,   in   leaf write: kind and size of the leaf
+``re_cmd_leaf_k[3:0]``
+``vbit_valid``           out  merge stream: 4 v bits for every path
+``vbit_data[31:0]``      out  bits ``4p+3 .. 4p`` for path p, nibble order of the pass
+``vbit_ready``           in   the lanes take the nibble
+=======================  ===  ===============================================================
+
+The re-encoder copies its pointer rows on ``prune_done`` with ``surv_parent``
+and takes leaf codewords from ``surv_bits``.
+
+Memories
+--------
+
+========  ================================  ===============================================
+Name      Macro                             Use
+========  ================================  ===============================================
+S0-S7     RM_IHPSG13_1P_512x64_c2_bm_bist   stage arrays of slot 0 to 7, 127 words used
+FB0, FB1  RM_IHPSG13_1P_256x32_c2_bm_bist   channel LLRs of one frame each, 4 to a word
+RE0, RE1  RM_IHPSG13_1P_256x32_c2_bm_bist   partial codewords of slots 0-3 and 4-7
+========  ================================  ===============================================
+
+The wrappers tie the BIST inputs low and ``A_DLY`` high, and register every
+DOUT bit in a flop with no logic in between. At the slow corner the 512x64
+clock-to-output is 6.42 to 6.56 ns, 6.9 ns with the 5% derate, out of 7.76 ns
+after uncertainty, so the capture flops sit at the macro's pin edge and the
+macro clock must not arrive later than theirs.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  ==========  ===================================================
+Clock      Port      Period      Domain
+=========  ========  ==========  ===================================================
+core       ``clk``   8.0 ns      everything but the register block
+fabric     ``hclk``  10.0 ns     ``rmdec_ahb_regs`` and the fabric side of crossings
+shift      both      40.0 ns     mode ``shift``
+=========  ========  ==========  ===================================================
+
+The two clocks are asynchronous. Each crossing is bounded by ``set_max_delay
+8.0 -ignore_clock_latency`` with ``set_false_path -hold``.
+
+================================  =================================================
+Crossing                          Scheme
+================================  =================================================
+RUN, fabric to core               2-flop synchronizer
+CODE, fabric to core              qualified by RUN: written only while RUN and
+                                  BUSY are 0
+Codeword done, core to fabric     toggle through a 2-flop synchronizer; the status
+                                  word (metric of slot 0) is held from the toggle
+                                  until the next one
+BUSY, core to fabric              2-flop synchronizer
+Core reset to fabric              2-flop synchronizer of ``rst_n``
+Fabric reset to core              reset synchronizer of ``hresetn``
+================================  =================================================
+
+- ``rst_n`` resets the core. It is asserted asynchronously and released through
+  ``rmdec_reset_sync``. ``hresetn`` is released in step with ``hclk`` and
+  resets the register block directly. The core's copy of ``hresetn`` and the
+  fabric's copy of ``rst_n`` go through synchronizers.
+- RUN is a level that the core follows. The core takes CODE when it sees RUN
+  rise, in the ingest; every frame carries its code to the sequencer.
+- While RUN is 0, ``llr_ready`` is 0. When RUN falls, the ingest finishes the
+  frame in progress. A beat taken after that frame's last beat (``llr_ready``
+  can stay 1 for one cycle) stays in the skid buffer as beat 0 of the next run,
+  starts no frame, and does not hold BUSY.
+- BUSY is 1 from the rise of RUN until RUN is 0 and every accepted frame has
+  been decoded and its message sent. A write of RUN = 1, or of CODE, while BUSY
+  is 1 is ignored. After a fabric reset the fabric's copy of BUSY is 1 until the
+  synchronizer has settled.
+- A core reset drops everything in flight and empties both frame buffers, with
+  ``llr_ready`` and ``msg_valid`` low throughout. The fabric sets the sticky
+  CORE_RESET bit. After the reset the core waits for RUN and starts at beat 0,
+  so the LLR source and the message consumer restart at a frame boundary. A
+  message cut by the reset ends without ``msg_last``.
+- A fabric reset clears the registers and RUN. The core finishes the frame in
+  progress as after a stop.
+- After either reset the fabric loads its copy of the done toggle from the
+  synchronized toggle, without raising an event, until the core is out of reset
+  and the synchronizer has settled (4 ``hclk`` cycles after both resets are
+  released). No reset creates a done event.
+- Minimum reset lengths: ``rst_n`` low for 8 ``clk`` cycles and 4 ``hclk``
+  cycles; ``hresetn`` low for 8 ``hclk`` cycles and 4 ``clk`` cycles. These
+  cover the 2-flop synchronizers and the 4-stage pipelines that each reset
+  clears.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
+are 1 by case analysis and both clocks run at 40 ns. ``test_mode`` bypasses the
+reset synchronizers. Clock gates are sg13g2_slgcp_1 in ``rmdec_clock_gate``
+with ``scan_en`` on the test enable. There are 16 scan chains, 0 to 14 on
+``clk`` and 15 on ``hclk``. Flops are swapped for scan flops after the
+floorplan and stitched by location after global placement; no chain ends on a
+synchronizer's first stage. Until stitching, ``scan_out`` is tied low in the
+RTL.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wider than tall, with a core of (standard-cell
+area + SRAM area) / 0.62, taken after the scan swap and with the spares, before
+the clock tree and repair. The eight banks ring the lane array with every pin
+edge facing it.
+
+- S0, S1 and S2 along the north edge (R0, pins down), S3, S4 and S5 along the
+  south edge (MX, pins up), flush with the core edge, with routing channels of at
+  least 50 um between neighbours and no cells in them.
+- S6 at the west end and S7 at the east end, turned so that their pins face the
+  centre.
+- FB0 and FB1 by the ingest at the west end beside the LLR pins; RE0 and RE1
+  at the east end by the message unit and its pins.
+- Lanes, crossbar, pointer tables and sequencer in the centre; leaf engines and
+  pruner east of centre; the register block below the north row under the AHB
+  pins.
+- 40 um halos around every SRAM.
+
+Signals use Metal1 to Metal5. The grid is Metal1 rails, TopMetal1 and
+TopMetal2 stripes (the block's supply pins), with Metal5 stripes over the
+SRAMs crossing their Metal4 pins. VDDARRAY joins VDD. The static drop stays
+within 3% per rail. TopMetal2 lines wider than 5 um keep 5 um apart where they
+run side by side for over 50 um.
+
+Revision B
+----------
+
+Revision B is a metal-only change on spare cells.
+
+1. ``llr_ready`` falls when fewer than 4 skid entries are free, and a beat is
+   taken when ``llr_valid`` is 1 and ``llr_ready`` was 1 in the cycle before
+   (the demapper acts on a registered copy of ready).
+2. A sticky write-one-to-clear STATUS bit TIE is set when slot 1 is valid and
+   the final metrics of slots 0 and 1 are equal, taken by the done strobe and
+   carried with the done event.
