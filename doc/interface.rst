@@ -159,19 +159,25 @@ value before the event.
 Resets
 ------
 
-=========  ========================================================  ===========================
-Reset      Effect                                                    Minimum low time
-=========  ========================================================  ===========================
-``rst_n``  the core drops every frame and message in flight and      8 ``clk`` and 4 ``hclk``
-           empties both frame buffers; ``llr_ready`` and ``msg_valid``  cycles
-           are 0 from assertion until the core runs again; the
-           registers keep their values and CORE_RESET is set. After
-           release the core waits for RUN and starts at beat 0.
-``hresetn`` registers, RUN and ``irq`` clear; the core finishes the   8 ``hclk`` and 4 ``clk``
-           frame in progress as after a stop and sends its message;  cycles
-           no done event is raised for it in the cleared registers'
-           COUNT unless it completes after the fabric has settled.
-=========  ========================================================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Reset
+     - Effect
+     - Minimum low time
+   * - ``rst_n``
+     - The core drops every frame and message in flight and empties both
+       frame buffers. ``llr_ready`` and ``msg_valid`` are 0 from assertion
+       until the core runs again. The registers keep their values and
+       CORE_RESET is set. After release the core waits for RUN and starts at
+       beat 0.
+     - 8 ``clk`` and 4 ``hclk`` cycles
+   * - ``hresetn``
+     - Registers, RUN and ``irq`` clear. The core finishes the frame in
+       progress as after a stop and sends its message. A codeword that
+       completes after the fabric has settled raises DONE and counts as usual.
+     - 8 ``hclk`` and 4 ``clk`` cycles
 
 - No port accepts a transfer while the logic behind it is in reset: ``llr_ready``
   is 0 during a core reset, and the AHB slave is held in reset by ``hresetn``.

@@ -38,22 +38,30 @@ Each leaf gives every path two candidates, rank 0 (best) and rank 1 (second).
 A candidate has a penalty, the sum of ``|L[i]|`` over the positions where its
 codeword differs from the hard decision, and up to 8 leaf message bits.
 
-===============  ==========================================================  =============================
-Leaf             Candidates                                                  Leaf message bits
-===============  ==========================================================  =============================
-Repetition,      ``P0`` = sum of ``|L|`` over negative ``L`` (codeword 0),   bit 0 = b
-``2^k`` points   ``P1`` = sum of ``L`` over positive ``L`` (codeword 1).
-                 Rank 0 is b = 0 when ``P0 <= P1``, else b = 1.
-Full-rate,       Rank 0 is the hard decision, penalty 0. Rank 1 flips the    bit i = codeword bit i,
-``2^k`` points   position of least ``|L|`` (lowest index on ties), penalty   i < 2^k
-(k = 2, 3)       that ``|L|``.
-First-order,     ``F[j] = sum over i < 2^k of L[i] (-1)^popcount(i & j)``,   bit 0 = b,
-``2^k`` points   searched for ``j < 2^k`` only. ``S`` = sum of ``|L[i]|``.  bit 1 + t = bit t of j
-(k = 2..5)       Rank 0 takes j1, the j of largest ``|F[j]|``; rank 1 takes
-                 j2, the largest among the other j. Ties go to the lower j.
-                 b = 1 when ``F[j] < 0``. Penalty ``(S - |F[j]|) / 2``.
-                 Codeword bit i = b xor popcount(i & j) mod 2.
-===============  ==========================================================  =============================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Leaf
+     - Candidates
+     - Leaf message bits
+   * - Repetition, ``2^k`` points
+     - ``P0`` is the sum of ``|L|`` over negative ``L`` (codeword 0) and
+       ``P1`` the sum of ``L`` over positive ``L`` (codeword 1). Rank 0 is
+       b = 0 when ``P0 <= P1``, else b = 1; rank 1 is the other.
+     - bit 0 = b
+   * - Full-rate, ``2^k`` points (k = 2, 3)
+     - Rank 0 is the hard decision, penalty 0. Rank 1 flips the position of
+       least ``|L|`` (lowest index on ties), penalty that ``|L|``.
+     - bit i = codeword bit i, for i < 2^k
+   * - First-order, ``2^k`` points (k = 2 to 5)
+     - ``F[j]`` is the sum over ``i < 2^k`` of ``L[i] (-1)^popcount(i & j)``,
+       searched for ``j < 2^k`` only, and ``S`` the sum of ``|L[i]|``. Rank 0
+       takes j1, the j of largest ``|F[j]|``; rank 1 takes j2, the largest
+       among the other j. Ties go to the lower j. b = 1 when ``F[j] < 0``.
+       The penalty is ``(S - |F[j]|) / 2`` and codeword bit i is
+       b xor (popcount(i & j) mod 2).
+     - bit 0 = b, bit 1 + t = bit t of j
 
 The first-order transform is 32 points wide. A leaf of ``2^k < 32`` points is
 zero-padded, and its outputs ``j >= 2^k`` repeat the lower ones, so they are
