@@ -351,21 +351,21 @@ store, so a first prune may run) and ``message_busy``.
 
 Re-encoder commands (``rmdec_sequencer`` to ``rmdec_reencoder``):
 
-=======================  ===  ===============================================================
-Signal                   Dir  Meaning
-=======================  ===  ===============================================================
-``re_cmd_valid``         in   a command is offered; taken when ``re_cmd_ready`` is 1
-``re_cmd_ready``         out  the re-encoder is idle
-``re_cmd_op[1:0]``       in   0 leaf write, 1 stored combine, 2 merge stream
-``re_cmd_level[3:0]``    in   leaf level, combine level, or the merge's level l
-``re_cmd_dest``          in   leaf write: 0 v-region, 1 u-region
-``re_cmd_vleaf``         in   merge stream: the v-child is a leaf
-``re_cmd_leaf_kind[1:0]``,   in   leaf write: kind and size of the leaf
-``re_cmd_leaf_k[3:0]``
-``vbit_valid``           out  merge stream: 4 v bits for every path
-``vbit_data[31:0]``      out  bits ``4p+3 .. 4p`` for path p, nibble order of the pass
-``vbit_ready``           in   the lanes take the nibble
-=======================  ===  ===============================================================
+============================  ===  ===============================================================
+Signal                        Dir  Meaning
+============================  ===  ===============================================================
+``re_cmd_valid``              in   a command is offered; taken when ``re_cmd_ready`` is 1
+``re_cmd_ready``              out  the re-encoder is idle
+``re_cmd_op[1:0]``            in   0 leaf write, 1 stored combine, 2 merge stream
+``re_cmd_level[3:0]``         in   leaf level, combine level, or the merge's level l
+``re_cmd_dest``               in   leaf write: 0 v-region, 1 u-region
+``re_cmd_vleaf``              in   merge stream: the v-child is a leaf
+``re_cmd_leaf_kind[1:0]``     ,   in   leaf write: kind and size of the leaf
+``re_cmd_leaf_k[3:0]``        
+``vbit_valid``                out  merge stream: 4 v bits for every path
+``vbit_data[31:0]``           out  bits ``4p+3 .. 4p`` for path p, nibble order of the pass
+``vbit_ready``                in   the lanes take the nibble
+============================  ===  ===============================================================
 
 The re-encoder copies its pointer rows on ``prune_done`` with ``surv_parent``
 and takes leaf codewords from ``surv_bits``.
