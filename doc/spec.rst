@@ -360,8 +360,8 @@ Signal                        Dir  Meaning
 ``re_cmd_level[3:0]``         in   leaf level, combine level, or the merge's level l
 ``re_cmd_dest``               in   leaf write: 0 v-region, 1 u-region
 ``re_cmd_vleaf``              in   merge stream: the v-child is a leaf
-``re_cmd_leaf_kind[1:0]``     ,   in   leaf write: kind and size of the leaf
-``re_cmd_leaf_k[3:0]``        
+``re_cmd_leaf_kind[1:0]``     in   leaf write: kind of the leaf
+``re_cmd_leaf_k[3:0]``        in   leaf write: log2 of the leaf size
 ``vbit_valid``                out  merge stream: 4 v bits for every path
 ``vbit_data[31:0]``           out  bits ``4p+3 .. 4p`` for path p, nibble order of the pass
 ``vbit_ready``                in   the lanes take the nibble
