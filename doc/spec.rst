@@ -241,7 +241,8 @@ Step                          Cycles
 ===========================  ===================================================
 Root pass                     4 + ``2^m / 4`` (frame buffer bound)
 Other pass                    4 + reads (``S/8``) + stored words written
-Stored combine, level j       2 + ``2^j / 4``
+Stored combine, level j       2 + ``2^j / 4``, or the word accesses of
+                              the busier memory when more (12 below level 6)
 Merge stream                  within the pass when the re-encoder keeps up
 First-order leaf              ``ceil(8 / LEAF_ENGINES)`` + 7 transform and
                               search + 3 prune + re-encoder write
