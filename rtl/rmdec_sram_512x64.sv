@@ -1,0 +1,44 @@
+// Single-port 512x64 stage memory macro with registered read data.
+module rmdec_sram_512x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [63:0] din,
+  input  logic [63:0] bm,
+  output logic [63:0] dout
+);
+
+  logic [63:0] macro_dout;
+
+  // MACRO
+  // Enables are active high. A read is requested only when not writing, so the
+  // macro output holds its last read word through writes.
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (we),
+    .A_REN       (~we),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        (bm),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // READ DATA FLOPS
+  // Nothing may sit between the macro pins and these flops, because the
+  // clock-to-output of the macro uses most of the cycle at the slow corner.
+  always_ff @(posedge clk) begin
+    dout <= macro_dout;
+  end
+
+endmodule
