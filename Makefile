@@ -1,0 +1,170 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := rmdec
+BUILD := build/rmdec
+CONFIG := signoff/rmdec.toml
+THREADS ?= 8
+LEAF_ENGINES ?= 3
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+include tools/tools.mk
+
+# SOURCES
+# design.json holds the file order and the bench's runs, so they are read from there.
+design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL := $(call design,["files"])
+SDC_FUNC := constraints/rmdec_func.sdc
+SDC_SHIFT := constraints/rmdec_shift.sdc
+BENCH_LIST := tb/rmdec.f
+
+# KIT
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# LAYOUT SCRIPTS
+# A stage's inputs are its script and the settings files that the script sources.
+FLOW_COMMON := $(wildcard scripts/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl)
+stage_inputs = flow/$(1).tcl $(addprefix flow/,$(shell grep -o 'settings/[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null | sort -u))
+FLOW_ENV = RMDEC_HOOKS=$(PNR_HOOKS) RMDEC_BUILD=$(BUILD) RMDEC_SDC=$(SDC_FUNC) RMDEC_SHIFT_SDC=$(SDC_SHIFT) RMDEC_THREADS=$(THREADS)
+FLOORPLAN_CHECK := scripts/check_floorplan.py
+
+# Content stamp of a stage: its inputs' hashes and the words given. It is rewritten only when
+# these change, so a stage is redone on a change of content and never on a date alone.
+stamp = mkdir -p $(@D); { echo "$(2)"; sha256sum $(1); } > $@.next; \
+        if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
+.PHONY: all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route final equivalence early check check-floorplan signoff clean FORCE
+all: place
+
+# SIMULATION
+# The bench under Verilator, as the sign-off runs it, and under the four-state simulator.
+SIM := $(BUILD)/sim
+RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+sim: $(SIM)/verilator.pass $(SIM)/fourstate.pass
+
+$(SIM)/inputs.sha256: FORCE
+	@$(call stamp,$(RTL) $(BENCH_LIST) $(shell test -f $(BENCH_LIST) && grep -Eo '^[^-+#][^ ]*' $(BENCH_LIST)),$(SIM_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
+
+$(SIM)/verilator.pass: $(SIM)/inputs.sha256
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(TOP)_tb -f $(BENCH_LIST) \
+	  -Mdir $(SIM)/verilator -o $(TOP)_tb > $(SIM)/verilator_build.log 2>&1 || { tail -30 $(SIM)/verilator_build.log; exit 1; }
+	$(RUNS) | while IFS= read -r args; do \
+	  log=$(SIM)/verilator_$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  $(SIM)/verilator/$(TOP)_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  if grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$args"; \
+	  else echo "FAIL  $$args ($$log)"; exit 1; fi; \
+	done
+	touch $@
+
+$(SIM)/fourstate.pass: $(SIM)/inputs.sha256
+	$(RUNS) | while IFS= read -r args; do \
+	  log=$(SIM)/fourstate_$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  $(call SIMULATE,1) -f $(BENCH_LIST) --top $(TOP)_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  if grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$args"; \
+	  else echo "FAIL  $$args ($$log)"; exit 1; fi; \
+	done
+	touch $@
+
+# SYNTHESIS
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	@$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC),$(SYNTH_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	STAGE_OUT=$(@D) RTL_FILES="$(RTL)" SDC_FUNC=$(SDC_FUNC) LEAF_ENGINES=$(LEAF_ENGINES) THREADS=$(THREADS) \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" LIBS_SLOW="$(LIBS_SLOW)" \
+	  $(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-04[0-2]' $(@D)/synth.log || true
+
+# FLOORPLAN
+floorplan: $(BUILD)/floorplan/floorplan.def
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v FORCE
+	@$(call stamp,$< $(SDC_FUNC) $(FLOW_COMMON) $(call stage_inputs,floorplan),$(PNR_VERSION))
+
+$(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/inputs.sha256
+	$(FLOW_ENV) RMDEC_NETLIST=$(BUILD)/synth/$(TOP).v $(call PNR,$(@D)/floorplan.log) flow/floorplan.tcl > /dev/null \
+	  || { tail -30 $(@D)/floorplan.log; exit 1; }
+
+# LATER LAYOUT STAGES
+# Each reads the database of the stage before it and writes its own database and DEF.
+define layout_stage
+$(1): $(BUILD)/$(1)/$(1).def
+
+$(BUILD)/$(1)/inputs.sha256: $(BUILD)/$(2)/$(2).def FORCE
+	@$$(call stamp,$(BUILD)/$(2)/$(2).def $(BUILD)/$(2)/$(2).odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) $$(call stage_inputs,$(1)),$$(PNR_VERSION))
+
+$(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/inputs.sha256
+	$$(FLOW_ENV) $$(call PNR,$$(@D)/$(1).log) flow/$(1).tcl > /dev/null || { tail -30 $$(@D)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,scan_swap,floorplan))
+$(eval $(call layout_stage,pdn,scan_swap))
+$(eval $(call layout_stage,global_place,pdn))
+$(eval $(call layout_stage,spares,global_place))
+$(eval $(call layout_stage,scan_stitch,spares))
+$(eval $(call layout_stage,place,scan_stitch))
+$(eval $(call layout_stage,cts,place))
+$(eval $(call layout_stage,route,cts))
+$(eval $(call layout_stage,final,route))
+
+# CHECKS ON THE PLACED DESIGN
+early: $(BUILD)/place/place.def
+	signoff run $(CONFIG) --early $<
+
+check-floorplan: $(BUILD)/place/place.def
+	python3 $(FLOORPLAN_CHECK) --placed $< --start $(BUILD)/scan_swap/scan_swap.def --settings flow/settings
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL. The checker refuses paths through links and
+# inputs in its own folder, so it runs in the real folder with its inputs one level down.
+EQUIV_DIR := $(BUILD)/equivalence
+EQUIV_NETLIST ?= $(BUILD)/place/place.v
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+equivalence: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v FORCE
+	@$(call stamp,$(RTL) $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v $(EQUIV_TEMPLATE),$(EQUIV_VERSION) $(SYNTH_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	rm -rf $(@D)/in $(@D)/report.json $(@D)/equivalence.log $@
+	mkdir -p $(@D)/in
+	$(EQUIV_REFERENCE) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL) \
+	  > $(@D)/reference.log 2>&1 || { tail -30 $(@D)/reference.log; exit 1; }
+	$(EQUIV_STRIP) $(EQUIV_NETLIST) $(@D)/in/net.v scan_out
+	cp -r $(BUILD)/synth/stages $(@D)/in/stages
+	sed -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(LIBS_SLOW)))'|" -e 's|@THREADS@|$(THREADS)|' $(EQUIV_TEMPLATE) > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+
+# CONTINUOUS INTEGRATION
+check:
+	signoff run $(CONFIG) --only lock,design,bench
+	python3 model/test_model.py
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) equivalence
+	$(MAKE) check-floorplan
+
+# SIGN-OFF
+signoff: final
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)
