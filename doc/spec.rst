@@ -202,8 +202,15 @@ stage memory; u-regions are always the path's own.
 - When a v-child V at level ``l-1`` completes, no combine runs. The merge at
   its parent (level ``l``) reads V's halves in the same way, streams the
   interleaved nibbles to the lanes, and writes them into the v-region ``l-1``
-  of the own slot (``ptrc[p][l-1] = p``). A v-child that is a leaf is read as
-  stored.
+  of the own slot (``ptrc[p][l-1] = p``).
+- When the v-child is a leaf, the parent's merge is posted at the leaf's prune
+  and streams the leaf codeword straight from ``surv_bits``. The leaf write is
+  posted a cycle later and runs beside the merge. It must finish before the
+  next ``prune_done``, because it reads ``surv_bits``; a leaf write takes at
+  most 65 cycles and the merge pass between two prunes is longer.
+- A u-region is read only by the next command, with no prune between. The
+  u-regions of levels 2 to 5 are therefore held in a per-path register instead
+  of RE0 and RE1, and those bits of words 62 and 63 are unused.
 - Codewords that no later merge needs (the nodes on the last u-chain from the
   root) are neither written nor combined.
 
@@ -248,7 +255,8 @@ First-order leaf              ``ceil(8 / LEAF_ENGINES)`` + 7 transform and
                               search + 3 prune + re-encoder write
 Repetition, full-rate leaf    2 + 3 prune + re-encoder write
 Re-encoder leaf write         ``max(1, 2^k / 32)`` words for each path, two
-                              memories in parallel
+                              memories in parallel; 1 cycle for a u-leaf of
+                              level 5 or below; beside the merge for a v-leaf
 ===========================  ===================================================
 
 Units
@@ -356,13 +364,15 @@ Re-encoder commands (``rmdec_sequencer`` to ``rmdec_reencoder``):
 Signal                        Dir  Meaning
 ============================  ===  ===============================================================
 ``re_cmd_valid``              in   a command is offered; taken when ``re_cmd_ready`` is 1
-``re_cmd_ready``              out  the re-encoder is idle
+``re_cmd_ready``              out  the re-encoder can take the offered command: a merge over
+                                   a leaf needs only the stream, a merge over an internal node
+                                   the stream and the memories, other commands the memories
 ``re_cmd_op[1:0]``            in   0 leaf write, 1 stored combine, 2 merge stream
 ``re_cmd_level[3:0]``         in   leaf level, combine level, or the merge's level l
 ``re_cmd_dest``               in   leaf write: 0 v-region, 1 u-region
 ``re_cmd_vleaf``              in   merge stream: the v-child is a leaf
-``re_cmd_leaf_kind[1:0]``     in   leaf write: kind of the leaf
-``re_cmd_leaf_k[3:0]``        in   leaf write: log2 of the leaf size
+``re_cmd_leaf_kind[1:0]``     in   leaf write, or merge over a leaf: kind of the leaf
+``re_cmd_leaf_k[3:0]``        in   leaf write, or merge over a leaf: log2 of the leaf size
 ``vbit_valid``                out  merge stream: 4 v bits for every path
 ``vbit_data[31:0]``           out  bits ``4p+3 .. 4p`` for path p, nibble order of the pass
 ``vbit_ready``                in   the lanes take the nibble

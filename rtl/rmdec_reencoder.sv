@@ -117,52 +117,59 @@ module rmdec_reencoder (
   endfunction
 
   // COMMAND DECODE
+  // A merge over a leaf streams the leaf codeword straight from surv_bits,
+  // which holds until the next prune, so it only needs the stream and can
+  // run beside a leaf write or combine. Other commands need the memories.
   logic        busy;
   logic        accept;
+  logic        accept_memory;
   logic        cmd_leaf;
   logic        cmd_combine;
   logic        cmd_merge;
+  logic        cmd_direct;
   logic        cmd_pairs;
   logic [3:0]  cmd_in_level;
   logic [3:0]  cmd_out_level;
   logic        cmd_set_own;
   logic [2:0]  cmd_set_column;
   logic [3:0]  cmd_steps_last;
-  logic        cmd_direct;
+  logic        direct_active;
+  logic        memory_stream;
+  logic        cmd_forward_u;
+  logic        cmd_leaf_forward;
+  logic        cmd_fold;
 
-  assign re_cmd_ready = !busy;
-  assign accept = re_cmd_valid && !busy;
   assign cmd_leaf = re_cmd_op == OP_LEAF;
   assign cmd_combine = re_cmd_op == OP_COMBINE;
   assign cmd_merge = re_cmd_op == OP_MERGE;
+  assign cmd_direct = cmd_merge && re_cmd_vleaf;
   assign cmd_pairs = cmd_combine || (cmd_merge && !re_cmd_vleaf);
-  assign cmd_in_level = cmd_pairs && cmd_merge ? re_cmd_level - 4'd2 : re_cmd_level - 4'd1;
+  assign cmd_in_level = cmd_merge ? re_cmd_level - 4'd2 : re_cmd_level - 4'd1;
   assign cmd_out_level = cmd_merge ? re_cmd_level - 4'd1 : re_cmd_level;
   assign cmd_set_own = (cmd_leaf && !re_cmd_dest) || (cmd_merge && !re_cmd_vleaf);
   assign cmd_set_column = cmd_out_level[2:0] - 3'd2;
   assign cmd_steps_last = region_words_last(cmd_leaf ? re_cmd_level : cmd_in_level);
 
-  // LEAF HELD IN THE HOLD BUFFERS
-  // A v-leaf write leaves each path's leaf word in hold_v, and until the
-  // next prune that word is exactly what v-region k of the own slot holds
-  // and what ptrc points to. A merge over that leaf streams it from there
-  // without reading the memories.
-  logic       leaf_held;
-  logic [3:0] held_level;
+  // U-REGIONS UP TO LEVEL 5
+  // A u-region is read only by the next command, with no prune between, so
+  // one of up to 32 bits stays in hold_u instead of the memories. A u-leaf
+  // write loads it, a combine folds into it, and the next command reads it.
+  assign cmd_forward_u = cmd_pairs && cmd_in_level <= 4'd5;
+  assign cmd_leaf_forward = cmd_leaf && re_cmd_dest && re_cmd_level <= 4'd5;
+  assign cmd_fold = cmd_combine && re_cmd_level <= 4'd5;
 
-  assign cmd_direct = cmd_merge && re_cmd_vleaf && leaf_held && !prune_done && held_level == cmd_in_level;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      leaf_held <= 1'b0;
-      held_level <= 4'd0;
-    end else if (accept && cmd_leaf && !re_cmd_dest) begin
-      leaf_held <= 1'b1;
-      held_level <= re_cmd_level;
-    end else if (accept || prune_done) begin
-      leaf_held <= 1'b0;
+  always_comb begin
+    if (cmd_direct) begin
+      re_cmd_ready = !memory_stream && !direct_active;
+    end else if (cmd_merge) begin
+      re_cmd_ready = !busy && !direct_active;
+    end else begin
+      re_cmd_ready = !busy;
     end
   end
+
+  assign accept = re_cmd_valid && re_cmd_ready;
+  assign accept_memory = accept && !cmd_direct;
 
   // CODEWORD POINTER TABLE
   logic [7:0][7:0][2:0] ptrc;
@@ -212,6 +219,8 @@ module rmdec_reencoder (
   logic            stream_on;
   logic            leaf_write;
   logic            writes;
+  logic            forward_u;
+  logic            fold;
   logic            out_set;
   logic [1:0]      leaf_kind;
   logic [3:0]      leaf_k;
@@ -221,17 +230,19 @@ module rmdec_reencoder (
 
   rmdec_clock_gate u_gate_command (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (accept_memory),
     .test_enable (scan_en),
     .gclk        (command_clk)
   );
 
   always_ff @(posedge command_clk) begin
-    reads <= cmd_combine || (cmd_merge && !cmd_direct);
+    reads <= cmd_pairs;
     reads_u <= cmd_pairs;
     stream_on <= cmd_merge;
     leaf_write <= cmd_leaf;
-    writes <= cmd_leaf || cmd_pairs;
+    writes <= (cmd_leaf && !cmd_leaf_forward) || (cmd_pairs && !cmd_fold);
+    forward_u <= cmd_forward_u;
+    fold <= cmd_fold;
     out_set <= cmd_combine || (cmd_leaf && re_cmd_dest);
     leaf_kind <= re_cmd_leaf_kind;
     leaf_k <= re_cmd_leaf_k;
@@ -267,7 +278,7 @@ module rmdec_reencoder (
     if (!rst_n) begin
       starting <= 1'b0;
     end else begin
-      starting <= accept;
+      starting <= accept_memory;
     end
   end
 
@@ -323,10 +334,10 @@ module rmdec_reencoder (
 
   always_comb begin
     case (in_level)
-      4'd2: stream_length = reads_u ? 5'd2 : 5'd1;
-      4'd3: stream_length = reads_u ? 5'd4 : 5'd2;
-      4'd4: stream_length = reads_u ? 5'd8 : 5'd4;
-      default: stream_length = reads_u ? 5'd16 : 5'd8;
+      4'd2: stream_length = 5'd2;
+      4'd3: stream_length = 5'd4;
+      4'd4: stream_length = 5'd8;
+      default: stream_length = 5'd16;
     endcase
   end
 
@@ -334,7 +345,8 @@ module rmdec_reencoder (
   assign more_reads = fetch_step < {1'b0, steps_last};
   assign reads_quiet = pick_read == 2'b00 && read_valid == 6'd0;
   assign pending_clear = (pending[0] & ~pick_onehot[0]) == 16'd0 && (pending[1] & ~pick_onehot[1]) == 16'd0;
-  assign stream_take = stream_left != 5'd0 && (!vbit_valid || vbit_ready);
+  assign memory_stream = busy && stream_on;
+  assign stream_take = (stream_left != 5'd0 || direct_active) && (!vbit_valid || vbit_ready);
   assign stream_free = stream_left == 5'd0 || (stream_left == 5'd1 && stream_take);
   assign transfer = busy && !(starting && reads) && more_steps && reads_quiet && pending_clear && stream_free;
   assign finish = busy && !more_steps && pending_clear && stream_left == 5'd0 && (!vbit_valid || vbit_ready);
@@ -348,14 +360,14 @@ module rmdec_reencoder (
       stream_index <= 4'd0;
       pending <= '0;
     end else begin
-      if (accept) begin
+      if (accept_memory) begin
         busy <= 1'b1;
       end
       if (finish) begin
         busy <= 1'b0;
       end
 
-      if (stream_take) begin
+      if (stream_take && !direct_active) begin
         stream_left <= stream_left - 5'd1;
         stream_index <= stream_index + 4'd1;
       end
@@ -364,11 +376,11 @@ module rmdec_reencoder (
       pending[1] <= pending[1] & ~pick_onehot[1];
 
       // leaf writes have no reads and start with their first write step
-      if (accept) begin
+      if (accept_memory) begin
         fetch_step <= cmd_leaf ? 5'd1 : 5'd0;
         hold_step <= 4'd0;
-        pending[0] <= {cmd_leaf ? 8'h55 : 8'h00, {4{cmd_pairs}}, 4'h0};
-        pending[1] <= {cmd_leaf ? 8'h55 : 8'h00, {4{cmd_pairs}}, 4'h0};
+        pending[0] <= {cmd_leaf && !cmd_leaf_forward ? 8'h55 : 8'h00, {4{cmd_pairs && !cmd_forward_u}}, 4'h0};
+        pending[1] <= {cmd_leaf && !cmd_leaf_forward ? 8'h55 : 8'h00, {4{cmd_pairs && !cmd_forward_u}}, 4'h0};
       end
 
       if (starting && reads) begin
@@ -381,8 +393,8 @@ module rmdec_reencoder (
         hold_step <= fetch_step[3:0];
         stream_left <= stream_on ? stream_length : 5'd0;
         stream_index <= 4'd0;
-        pending[0] <= {write_mask, more_reads && reads ? {{4{reads_u}}, slot_used[3:0]} : 8'h00};
-        pending[1] <= {write_mask, more_reads && reads ? {{4{reads_u}}, slot_used[7:4]} : 8'h00};
+        pending[0] <= {write_mask, more_reads && reads ? {{4{reads_u && !forward_u}}, slot_used[3:0]} : 8'h00};
+        pending[1] <= {write_mask, more_reads && reads ? {{4{reads_u && !forward_u}}, slot_used[7:4]} : 8'h00};
       end
     end
   end
@@ -528,40 +540,67 @@ module rmdec_reencoder (
 
   // HOLD BUFFERS
   logic hold_load;
+  logic hold_u_load;
+  logic hold_v_clk;
   logic hold_u_clk;
 
   assign hold_load = transfer && reads;
+  assign hold_u_load = (hold_load && !forward_u) || (accept_memory && cmd_leaf_forward) || (finish && fold);
+
+  rmdec_clock_gate u_gate_hold_v (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gclk        (hold_v_clk)
+  );
 
   rmdec_clock_gate u_gate_hold_u (
     .clk         (clk),
-    .enable      (hold_load),
+    .enable      (hold_u_load),
     .test_enable (scan_en),
     .gclk        (hold_u_clk)
   );
 
-  always_ff @(posedge hold_u_clk) begin
-    hold_u <= next_u;
+  always_ff @(posedge hold_v_clk) begin
+    hold_v <= next_v;
   end
 
-  for (genvar p = 0; p < 8; p++) begin : g_hold
-    logic        capture;
-    logic        hold_v_clk;
-    logic [31:0] word_v;
-
-    assign capture = leaf_write && !out_set && pick_valid[p / 4] && pick_index[p / 4] == {1'b1, 2'(p % 4), 1'b0};
-
-    rmdec_clock_gate u_gate_hold_v (
-      .clk         (clk),
-      .enable      (hold_load || capture),
-      .test_enable (scan_en),
-      .gclk        (hold_v_clk)
-    );
-
-    always_ff @(posedge hold_v_clk) begin
-      word_v <= capture ? write_natural[p / 4] : next_v[p];
+  // The fold of a combine comes with its finish, one cycle after hold_v is loaded.
+  always_ff @(posedge hold_u_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (busy && fold) begin
+        hold_u[p] <= combine_word(hold_v[p], hold_u[p], 1'b0);
+      end else if (!busy) begin
+        hold_u[p] <= leaf_word(re_cmd_leaf_kind, re_cmd_leaf_k, surv_bits[p]);
+      end else begin
+        hold_u[p] <= next_u[p];
+      end
     end
+  end
 
-    assign hold_v[p] = word_v;
+  // DIRECT STREAM OVER A LEAF
+  logic [7:0] direct_left;  // up to 128 nibbles of a level 9 leaf
+  logic [2:0] direct_index;
+  logic [1:0] direct_kind;
+  logic [3:0] direct_k;
+
+  assign direct_active = direct_left != 8'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      direct_left <= 8'd0;
+      direct_index <= 3'd0;
+      direct_kind <= 2'd0;
+      direct_k <= 4'd0;
+    end else if (accept && cmd_direct) begin
+      direct_left <= 8'd1 << (re_cmd_leaf_k - 4'd2);
+      direct_index <= 3'd0;
+      direct_kind <= re_cmd_leaf_kind;
+      direct_k <= re_cmd_leaf_k;
+    end else if (direct_active && stream_take) begin
+      direct_left <= direct_left - 8'd1;
+      direct_index <= direct_index + 3'd1;
+    end
   end
 
   // V-BIT STREAM
@@ -570,8 +609,8 @@ module rmdec_reencoder (
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      if (!reads_u) begin
-        stream_word[4 * p +: 4] = nibble(hold_v[p], stream_index[2:0]);
+      if (direct_active) begin
+        stream_word[4 * p +: 4] = nibble(leaf_word(direct_kind, direct_k, surv_bits[p]), direct_index);
       end else if (stream_index[0]) begin
         stream_word[4 * p +: 4] = nibble(hold_u[p], stream_index[3:1]);
       end else begin

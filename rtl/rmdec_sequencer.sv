@@ -265,6 +265,8 @@ module rmdec_sequencer (
   // RE-ENCODER COMMAND SLOT
   logic       slot_free;
   logic       post_leaf;
+  logic       post_v_leaf;
+  logic       post_leaf_merge;
   logic       post_combine;
   logic       post_merge;
   logic       leaf_write_needed;
@@ -302,8 +304,26 @@ module rmdec_sequencer (
         re_cmd_valid <= 1'b1;
         re_cmd_op <= OP_LEAF;
         re_cmd_level <= level;
-        re_cmd_dest <= as_u_child;
+        re_cmd_dest <= 1'b1;
         re_cmd_vleaf <= 1'b0;
+        re_cmd_leaf_kind <= node_kind(r, level);
+        re_cmd_leaf_k <= level;
+      end
+      if (post_v_leaf) begin
+        re_cmd_valid <= 1'b1;
+        re_cmd_op <= OP_LEAF;
+        re_cmd_level <= level - 4'd1;
+        re_cmd_dest <= 1'b0;
+        re_cmd_vleaf <= 1'b0;
+        re_cmd_leaf_kind <= node_kind(r - 3'd1, level - 4'd1);
+        re_cmd_leaf_k <= level - 4'd1;
+      end
+      if (post_leaf_merge) begin
+        re_cmd_valid <= 1'b1;
+        re_cmd_op <= OP_MERGE;
+        re_cmd_level <= level + 4'd1;
+        re_cmd_dest <= 1'b0;
+        re_cmd_vleaf <= 1'b1;
         re_cmd_leaf_kind <= node_kind(r, level);
         re_cmd_leaf_k <= level;
       end
@@ -322,8 +342,8 @@ module rmdec_sequencer (
         re_cmd_level <= level;
         re_cmd_dest <= 1'b0;
         re_cmd_vleaf <= node_is_leaf(r - 3'd1, level - 4'd1);
-        re_cmd_leaf_kind <= 2'd0;
-        re_cmd_leaf_k <= 4'd0;
+        re_cmd_leaf_kind <= node_kind(r - 3'd1, level - 4'd1);
+        re_cmd_leaf_k <= level - 4'd1;
       end
     end
   end
@@ -331,12 +351,20 @@ module rmdec_sequencer (
   // WALK
   // A pass is started and the walk goes straight on. The next pass waits
   // until the lanes are idle, which also orders it after the last writes.
+  // A v-child leaf posts its parent's merge at the prune and its own leaf
+  // write after it, so the stream is not held up by the write.
   logic start_split;
   logic start_merge;
   logic start_root_leaf;
   logic pass_free;
   logic merge_posted;
+  logic merge_started;
+  logic v_leaf_pending;
+  logic merge_exit;
+  logic v_leaf;
   logic release_pending;
+
+  assign v_leaf = !root && !as_u_child;
 
   assign pass_free = !lanes_busy && !pass_start;
 
@@ -345,15 +373,19 @@ module rmdec_sequencer (
     start_merge = 1'b0;
     start_root_leaf = 1'b0;
     post_leaf = 1'b0;
+    post_v_leaf = 1'b0;
+    post_leaf_merge = 1'b0;
     post_combine = 1'b0;
     post_merge = 1'b0;
+    merge_exit = 1'b0;
     case (state)
       S_ENTER: begin
         start_root_leaf = node_leaf && root && pass_free;
         start_split = !node_leaf && (root || !v_fused[level]) && pass_free;
       end
       S_PRUNE_WAIT: begin
-        post_leaf = prune_done && leaf_write_needed && slot_free;
+        post_leaf = prune_done && leaf_write_needed && as_u_child && slot_free;
+        post_leaf_merge = prune_done && v_leaf && slot_free;
       end
       S_LEAF_CMD: begin
         post_leaf = slot_free;
@@ -363,7 +395,9 @@ module rmdec_sequencer (
       end
       S_MERGE: begin
         post_merge = !merge_posted && slot_free;
-        start_merge = pass_free && (merge_posted || slot_free);
+        post_v_leaf = merge_posted && v_leaf_pending && slot_free;
+        start_merge = !merge_started && pass_free && (merge_posted || slot_free);
+        merge_exit = (merge_started || start_merge) && (!v_leaf_pending || post_v_leaf);
       end
       default: begin
       end
@@ -386,6 +420,8 @@ module rmdec_sequencer (
       first_leaf <= 1'b0;
       cands_seen <= 1'b0;
       merge_posted <= 1'b0;
+      merge_started <= 1'b0;
+      v_leaf_pending <= 1'b0;
       release_pending <= 1'b0;
       stream_granted <= 1'b0;
       nibble_wait <= 1'b0;
@@ -427,7 +463,7 @@ module rmdec_sequencer (
       if (nib_available && !replay) begin
         nibble_wait <= 1'b0;
       end
-      if (post_merge) begin
+      if (post_merge || post_leaf_merge) begin
         merge_posted <= 1'b1;
         stream_granted <= 1'b0;
       end else if (re_cmd_valid && re_cmd_ready && re_cmd_op == OP_MERGE) begin
@@ -516,13 +552,15 @@ module rmdec_sequencer (
         // A v-child leaf goes on to its parent's merge at once.
         S_PRUNE_WAIT: begin
           if (prune_done) begin
-            if (leaf_write_needed && !post_leaf) begin
-              state <= S_LEAF_CMD;
-            end else if (!root && !as_u_child) begin
+            if (v_leaf) begin
               level <= level + 4'd1;
               r <= r + 3'd1;
-              merge_posted <= 1'b0;
+              merge_posted <= post_leaf_merge;
+              merge_started <= 1'b0;
+              v_leaf_pending <= 1'b1;
               state <= S_MERGE;
+            end else if (leaf_write_needed && !post_leaf) begin
+              state <= S_LEAF_CMD;
             end else begin
               state <= S_UP;
             end
@@ -542,6 +580,8 @@ module rmdec_sequencer (
             level <= level + 4'd1;
             r <= r + 3'd1;
             merge_posted <= 1'b0;
+            merge_started <= 1'b0;
+            v_leaf_pending <= 1'b0;
             state <= S_MERGE;
           end else if (post_combine || !parent_combine) begin
             level <= level + 4'd1;
@@ -550,9 +590,15 @@ module rmdec_sequencer (
 
         S_MERGE: begin
           if (start_merge) begin
+            merge_started <= 1'b1;
             if (root) begin
               release_pending <= 1'b1;
             end
+          end
+          if (post_v_leaf) begin
+            v_leaf_pending <= 1'b0;
+          end
+          if (merge_exit) begin
             dir[level] <= 1'b1;
             level <= level - 4'd1;
             state <= S_ENTER;
