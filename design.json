@@ -61,6 +61,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets +seed=1",
+      "+test=both_resets +seed=2",
       "+test=stop_restart",
       "+test=list_gain",
       "+test=ties"
