@@ -329,9 +329,16 @@ module rmdec_lanes (
       .gclk        (part_clk)
     );
 
+    // Each slot is written under a constant index. A part-select write at a
+    // variable offset becomes a shift by a negative amount in synthesis, and
+    // the simulator misreads that form in the synthesized netlist.
     always_ff @(posedge part_clk) begin
       for (int p = 0; p < 8; p++) begin
-        part[p][8*element +: 8] <= lane[p];
+        for (int e = 0; e < 3; e++) begin
+          if (element == 2'(e)) begin
+            part[p][8*e +: 8] <= lane[p];
+          end
+        end
       end
     end
   end

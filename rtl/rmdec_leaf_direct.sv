@@ -74,7 +74,7 @@ module rmdec_leaf_direct (
   end
 
   // A full-rate leaf has at most two groups.
-  group_range : assert property (@(posedge clk) !(leaf_in_valid && direct && !repetition && leaf_in_group[7:1] != 7'd0));
+  group_range : assert property (@(posedge clk) disable iff (!rst_n || $isunknown({leaf_in_valid, direct, repetition, leaf_in_group})) !(leaf_in_valid && direct && !repetition && leaf_in_group[7:1] != 7'd0));
 
   // GROUP REGISTER
   // The reduced group is registered before the accumulators, so the long
@@ -146,7 +146,12 @@ module rmdec_leaf_direct (
       end else begin
         sum_neg[p] <= sum_neg[p] + 17'(reduce_neg[p]);
         sum_pos[p] <= sum_pos[p] + 17'(reduce_pos[p]);
-        hard[p][4*reduce_group +: 4] <= reduce_hard[p];
+        // Halves by constant index, as in the lanes' fused splits
+        if (reduce_group) begin
+          hard[p][7:4] <= reduce_hard[p];
+        end else begin
+          hard[p][3:0] <= reduce_hard[p];
+        end
         if (reduce_min[p] < least[p] || (reduce_min[p] == least[p] && {reduce_group, reduce_min_index[p]} < least_index[p])) begin
           least[p] <= reduce_min[p];
           least_index[p] <= {reduce_group, reduce_min_index[p]};

@@ -222,7 +222,7 @@ module rmdec_message (
         msg_last <= skid_last;
       end else begin
         msg_data <= word_bits & word_mask;
-        msg_last <= word_last;
+        msg_last <= word_taken && word_last;
       end
     end
   end

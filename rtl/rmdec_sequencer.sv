@@ -141,8 +141,8 @@ module rmdec_sequencer (
   logic [3:0]  code_m;
   logic [3:0]  level;
   logic [2:0]  r;
-  logic [10:3] dir;                           // 0: walking the v-child
-  logic [9:3]  v_fused;                       // v-child input was made by fusion
+  logic [15:0] dir;                           // 0: walking the v-child; every 4-bit level indexes it
+  logic [15:0] v_fused;                       // v-child input was made by fusion
   logic        first_leaf;
   logic        cands_seen;
   logic        root;

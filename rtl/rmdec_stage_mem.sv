@@ -35,9 +35,9 @@ module rmdec_stage_mem (
   logic            tag_stage1;
   logic            tag_stage2;
   logic [7:0][63:0] bank_dout;
-  logic [7:0][6:0][2:0] ptr;                  // ptr[p][l - 3]
+  logic [7:0][7:0][2:0] ptr;                  // ptr[p][l - 3], levels 3 to 10
   logic [7:0][2:0] read_sel;
-  logic [6:0]      set_mask;
+  logic [7:0]      set_mask;
   logic [7:0][63:0] crossbar;
   logic            data_clk;
 
@@ -162,7 +162,7 @@ module rmdec_stage_mem (
 
   // POINTER TABLE
   always_comb begin
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       set_mask[i] = 1'b0;
     end
     for (int i = 0; i < 4; i++) begin
@@ -175,7 +175,7 @@ module rmdec_stage_mem (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 8; p++) begin
-        for (int l = 0; l < 7; l++) begin
+        for (int l = 0; l < 8; l++) begin
           ptr[p][l] <= 3'(p);
         end
         read_sel[p] <= 3'(p);
@@ -186,7 +186,7 @@ module rmdec_stage_mem (
       end
     end else if (pass_start) begin
       for (int p = 0; p < 8; p++) begin
-        for (int l = 0; l < 7; l++) begin
+        for (int l = 0; l < 8; l++) begin
           if (set_mask[l]) begin
             ptr[p][l] <= 3'(p);
           end
