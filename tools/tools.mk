@@ -19,8 +19,12 @@ PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(1)
 SIMULATE = poppy sim --seed $(1)
 
 # EQUIVALENCE
-# The reference is the RTL as word-level cells; scan outputs are taken off both sides.
+# The reference is the RTL as word-level cells. Scan outputs are taken off every side, and the
+# spare cells off the placed netlist, after a check that they drive nothing functional.
 EQUIV_REFERENCE = gatesyn ref --top rmdec --threads $(THREADS) -G LEAF_ENGINES=$(LEAF_ENGINES) --remove-port scan_out
-EQUIV_TEMPLATE := tools/eqcheck.yaml
-EQUIV_STRIP := python3 tools/strip_ports.py
-EQUIV = eqcheck
+EQUIV_RTL_JOB := tools/eqcheck.yaml
+EQUIV_LAYOUT_JOB := tools/eqcheck_layout.yaml
+EQUIV_PREPARE_SCRIPT := tools/equiv_netlist.py
+EQUIV_PREPARE = python3 $(EQUIV_PREPARE_SCRIPT) --remove-port scan_out
+EQUIV_KEEP_SPARES := --keep-spares
+EQUIV = eqcheck --config

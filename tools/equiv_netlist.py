@@ -1,0 +1,155 @@
+"""Copy a flat placed netlist for the equivalence check, without scan outputs and spare cells."""
+
+import argparse
+import re
+import sys
+
+SPARE = re.compile(r"spare_\d+_(\d+|tielo|tiehi)$")
+SCAN_DATA = "SCD"
+STATEMENT = re.compile(r"(?:\\\S+\s|[^;\\])*;")
+INSTANCE = re.compile(r"\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s|[^()\\])*?)\s*\)")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
+
+
+def pin_directions(liberty_files):
+    directions = {}
+    for path in liberty_files:
+        cell = None
+        pin = None
+        for line in open(path):
+            found = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+            if found:
+                cell = found.group(1)
+                directions.setdefault(cell, {})
+                continue
+            found = re.match(r"\s*(pin|bus)\s*\(\s*\"?([\w$\[\]]+)\"?\s*\)", line)
+            if found:
+                pin = found.group(2)
+                continue
+            found = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
+            if found and cell and pin:
+                directions[cell][pin] = found.group(1)
+    return directions
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--keep-spares", action="store_true")
+    args = parser.parse_args()
+
+    text = open(args.source).read()
+    directions = pin_directions(args.lib)
+
+    # PORTS
+    for port in args.remove_port:
+        text, declared = re.subn(rf"\boutput\s+((?:\[[^\]]*\]\s*)?){port}\s*;", rf"wire \1{port};", text)
+        if not declared:
+            sys.exit(f"{args.source}: no output port {port}")
+        header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+        names = [name.strip() for name in header.group(1).split(",") if name.strip() != port]
+        text = text[:header.start(1)] + ", ".join(names) + text[header.end(1):]
+
+    # INSTANCES
+    statements = []
+    instances = {}
+    for match in STATEMENT.finditer(text):
+        statement = match.group(0)
+        statements.append(statement)
+        found = INSTANCE.match(statement)
+        if not found or found.group(1) in KEYWORDS:
+            continue
+        cell, name, body = found.group(1), found.group(2).strip(), found.group(3)
+        if cell not in directions:
+            sys.exit(f"{args.source}: cell {cell} of {name} is in no library")
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        instances[name] = (cell, pins, len(statements) - 1)
+    body_text = "".join(statements)
+    tail = text[len(body_text):]
+    if not text.startswith(body_text) or tail.split() != ["endmodule"]:
+        sys.exit(f"{args.source}: the netlist is not one flat module of cell instances")
+
+    spares = set() if args.keep_spares else {name for name in instances if SPARE.match(name.lstrip("\\"))}
+
+    # LOADS OF THE SPARES
+    drivers = {}
+    readers = {}
+    for name, (cell, pins, _) in instances.items():
+        for pin, net in pins.items():
+            if not net:
+                continue
+            if directions[cell].get(pin) == "output":
+                drivers.setdefault(net, []).append(name)
+            else:
+                readers.setdefault(net, []).append((name, pin))
+    port_names = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\S+)\s*;", text, re.M))
+    # A spare may feed other spares and scan data pins alone. Each scan data pin that a spare
+    # flop fed takes the scan data net of that flop, so every chain stays whole.
+    bypass = {}
+    for name in sorted(spares):
+        cell, pins, _ = instances[name]
+        for pin, net in pins.items():
+            if not net or directions[cell].get(pin) != "output":
+                continue
+            base = re.sub(r"\s*\[\d+\]$", "", net.lstrip("\\"))
+            if base in port_names or net in port_names:
+                sys.exit(f"{args.source}: spare {name} drives the port {net}")
+            for reader, reader_pin in readers.get(net, []):
+                if reader in spares:
+                    continue
+                if reader_pin != SCAN_DATA:
+                    sys.exit(f"{args.source}: spare {name} drives {reader}/{reader_pin}")
+                if SCAN_DATA not in pins or pin != "Q":
+                    sys.exit(f"{args.source}: spare {name} drives {reader}/{reader_pin} from {pin}")
+                bypass[net] = pins[SCAN_DATA]
+            if pin == "Q" and net in drivers and len(drivers[net]) == 1:
+                bypass.setdefault(net, pins.get(SCAN_DATA))
+
+    # A chain can pass several spare flops in a row, so each joined net is followed back to a
+    # kept source.
+    def source_of(net):
+        seen = set()
+        while net in bypass and net not in seen:
+            seen.add(net)
+            net = bypass[net]
+        return net
+
+    kept_nets = set()
+    for name, (cell, pins, _) in instances.items():
+        if name not in spares:
+            kept_nets.update(net for net in pins.values() if net)
+    assigns = []
+    for net in sorted(bypass):
+        if net in kept_nets:
+            source = source_of(net)
+            if source is None:
+                sys.exit(f"{args.source}: spare flop on {net} has no scan data net")
+            assigns.append(f" assign {net} = {source} ;\n")
+
+    # WRITE
+    dropped = {instances[name][2] for name in spares}
+    spare_nets = set()
+    for name in spares:
+        spare_nets.update(net for net in instances[name][1].values() if net)
+    unused = {net for net in spare_nets - kept_nets if net not in port_names}
+    with open(args.target, "w") as out:
+        for index, statement in enumerate(statements):
+            if index in dropped:
+                continue
+            declared = re.match(r"\s*wire\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*;\s*$", statement)
+            if declared and declared.group(1).strip() in unused:
+                continue
+            out.write(statement)
+        out.write("\n")
+        out.writelines(assigns)
+        out.write(tail.lstrip(" "))
+    flops = sum(1 for name in spares if instances[name][0].startswith("sg13g2_sdf"))
+    print(f"{args.target}: {len(spares)} spare cells left out ({flops} flops), "
+          f"{len(assigns)} scan data nets joined past them, ports removed: {' '.join(args.remove_port) or 'none'}")
+
+
+main()
