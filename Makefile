@@ -33,7 +33,8 @@ LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # LAYOUT SCRIPTS
 # A stage's inputs are its script and the settings files that the script sources.
 FLOW_COMMON := $(wildcard scripts/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl)
-stage_inputs = flow/$(1).tcl $(addprefix flow/,$(shell grep -o 'settings/[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null | sort -u))
+stage_inputs = flow/$(1).tcl $(addprefix flow/,$(shell grep -o 'settings/[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null | sort -u))\
+               $(if $(filter final,$(1)),flow/merge_gds.py)
 FLOW_ENV = RMDEC_HOOKS=$(PNR_HOOKS) RMDEC_BUILD=$(BUILD) RMDEC_SDC=$(SDC_FUNC) RMDEC_SHIFT_SDC=$(SDC_SHIFT) RMDEC_THREADS=$(THREADS)
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
@@ -129,28 +130,44 @@ check-floorplan: $(BUILD)/place/place.def
 	python3 $(FLOORPLAN_CHECK) --placed $< --start $(BUILD)/scan_swap/scan_swap.def --settings flow/settings
 
 # EQUIVALENCE
-# The last netlist of the flow against the RTL. The checker refuses paths through links and
-# inputs in its own folder, so it runs in the real folder with its inputs one level down.
+# Two proofs: the placed netlist against the synthesized one, register by register, then the
+# synthesized netlist against the RTL, guided by the stages of its own synthesis run. The checker
+# refuses paths through links and inputs in its own folder, so each proof runs in its real folder
+# with the inputs one level down.
 EQUIV_DIR := $(BUILD)/equivalence
 EQUIV_NETLIST ?= $(BUILD)/place/place.v
+EQUIV_SYNTH := $(BUILD)/synth/$(TOP).v
 comma := ,
 empty :=
 space := $(empty) $(empty)
+equiv_job = sed -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(LIBS_SLOW)))'|" -e 's|@THREADS@|$(THREADS)|' $(1) > $(2)/job.yaml
+equiv_run = cd "$$(realpath $(1))" && $(EQUIV) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
 
 equivalence: $(EQUIV_DIR)/pass
 
-$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v FORCE
-	@$(call stamp,$(RTL) $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v $(EQUIV_TEMPLATE),$(EQUIV_VERSION) $(SYNTH_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
+# The placement stage writes the netlist beside its DEF.
+$(BUILD)/place/place.v: $(BUILD)/place/place.def ;
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(EQUIV_SYNTH) FORCE
+	@$(call stamp,$(RTL) $(EQUIV_NETLIST) $(EQUIV_SYNTH) $(EQUIV_RTL_JOB) $(EQUIV_LAYOUT_JOB) $(EQUIV_PREPARE_SCRIPT),$(EQUIV_VERSION) $(SYNTH_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
-	rm -rf $(@D)/in $(@D)/report.json $(@D)/equivalence.log $@
-	mkdir -p $(@D)/in
-	$(EQUIV_REFERENCE) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL) \
-	  > $(@D)/reference.log 2>&1 || { tail -30 $(@D)/reference.log; exit 1; }
-	$(EQUIV_STRIP) $(EQUIV_NETLIST) $(@D)/in/net.v scan_out
-	cp -r $(BUILD)/synth/stages $(@D)/in/stages
-	sed -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(LIBS_SLOW)))'|" -e 's|@THREADS@|$(THREADS)|' $(EQUIV_TEMPLATE) > $(@D)/job.yaml
-	cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	rm -rf $(@D)/layout $(@D)/rtl $@
+	mkdir -p $(@D)/layout/in $(@D)/rtl/in
+
+	$(EQUIV_PREPARE) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) $(EQUIV_KEEP_SPARES) $(EQUIV_SYNTH) $(@D)/rtl/in/synth.v
+	$(EQUIV_PREPARE) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) $(EQUIV_NETLIST) $(@D)/layout/in/net.v
+	cp $(@D)/rtl/in/synth.v $(@D)/layout/in/synth.v
+	$(call equiv_job,$(EQUIV_LAYOUT_JOB),$(@D)/layout)
+	$(call equiv_run,$(@D)/layout)
+	tail -1 $(@D)/layout/run.log
+
+	$(EQUIV_REFERENCE) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) --findings $(@D)/rtl/in/ref.findings -o $(@D)/rtl/in/ref.v $(RTL) \
+	  > $(@D)/rtl/reference.log 2>&1 || { tail -30 $(@D)/rtl/reference.log; exit 1; }
+	cp -r $(BUILD)/synth/stages $(@D)/rtl/in/stages
+	$(call equiv_job,$(EQUIV_RTL_JOB),$(@D)/rtl)
+	$(call equiv_run,$(@D)/rtl)
+	tail -1 $(@D)/rtl/run.log
 	touch $@
 
 # CONTINUOUS INTEGRATION

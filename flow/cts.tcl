@@ -1,0 +1,123 @@
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/cts.tcl
+set_thread_count $thread_count
+
+# READ
+set sdc [expr {[info exists ::env(RMDEC_SDC)] ? $::env(RMDEC_SDC) : "constraints/rmdec_func.sdc"}]
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build_dir/place/place.odb
+read_sdc $sdc
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+# SRAM CLOCK PINS
+# The SRAMs' read data arrives 6.9 ns after their clock at the slow corner, so
+# an SRAM must never be clocked after its read data flops. The tree is built
+# on the registers alone, and each SRAM clock pin is then hung on the tree
+# some stages above the leaf buffers of its read data flops.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# CLOCK TREES
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew
+
+# SRAM CLOCKS ON THE TREE
+set read_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.dout\\?\[[0-9]+\\?\]} [$inst getName] -> wrapper]} { dict lappend read_flops $wrapper.u_macro $inst }
+}
+foreach pin $sram_clock_pins {
+  set macro [[$pin getInst] getName]
+  set choice "NULL"
+  set best 0
+  set uses [dict create]
+  foreach flop [dict get $read_flops $macro] {
+    set net [[$flop findITerm CLK] getNet]
+    for {set level 0} {$level < $sram_clock_lead && $net ne "NULL"} {incr level} {
+      set up "NULL"
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} { continue }
+        set input [[$driver getInst] findITerm A]
+        if {$input ne "NULL"} { set up [$input getNet] }
+      }
+      set net $up
+    }
+    if {$net ne "NULL"} { dict incr uses [$net getName] }
+  }
+  dict for {name count} $uses {
+    set net [$block findNet $name]
+    set fanout [llength [$net getITerms]]
+    if {$fanout <= $cts_cluster_size && $count > $best} {
+      set choice $net
+      set best $count
+    }
+  }
+  if {$choice eq "NULL"} { error "cts: no clock net with room ahead of the read data flops of $macro" }
+  $pin connect $choice
+  puts "cts: $macro clocked from [$choice getName], ahead of $best read data flops"
+}
+
+# CONSTRAINTS ON THE TREE
+# Port budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+source $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set out_dir $build_dir/cts
+file mkdir $out_dir
+puts "cts: timing on the tree before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORT
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $out_dir/hold_fast.rpt
+report_clock_skew > $out_dir/skew.rpt
+
+# SRAM clock against the earliest of its read data flops, late arrivals.
+set report [open $out_dir/sram_clocks.rpt w]
+foreach pin $sram_clock_pins {
+  set macro [[$pin getInst] getName]
+  set sram [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+  set earliest 1e9
+  foreach flop [dict get $read_flops $macro] {
+    set arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  set line [format "%-28s SRAM %.3f ns, earliest read data flop %.3f ns, lead %.3f ns" $macro $sram $earliest [expr {$earliest - $sram}]]
+  puts $report $line
+  puts "cts: $line"
+}
+close $report
+puts "cts: timing after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# WRITE
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def

@@ -1,0 +1,107 @@
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/route.tcl
+set_thread_count $thread_count
+
+# READ
+set sdc [expr {[info exists ::env(RMDEC_SDC)] ? $::env(RMDEC_SDC) : "constraints/rmdec_func.sdc"}]
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build_dir/cts/cts.odb
+set ::clock_tree_built 1
+source $sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use_cells
+
+set out_dir $build_dir/route
+file mkdir $out_dir
+
+# PIN ACCESS ON THE TURNED BANKS
+# Counts the signal pins of each turned bank whose net has no route guide
+# (global) or no wire (detailed).
+proc report_turned_pins {stage} {
+  set block [ord::get_db_block]
+  foreach name $::turned_banks {
+    set inst [$block findInst $name]
+    set pins 0
+    set missing {}
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      incr pins
+      if {$stage eq "global" && [llength [$net getGuides]] == 0} { lappend missing [[$pin getMTerm] getName] }
+      if {$stage eq "detailed" && [$net getWire] eq "NULL"} { lappend missing [[$pin getMTerm] getName] }
+    }
+    puts "route: $stage route reaches [expr {$pins - [llength $missing]}] of $pins signal pins of $name ([$inst getOrient])"
+    if {[llength $missing]} { puts "route: not reached on $name: [lrange $missing 0 19]" }
+  }
+}
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Detailed routing never starts on a design with overflow: global_route
+# stops with an error, and the congested state is kept for a look.
+if {[catch {global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/congestion.rpt} message]} {
+  write_db $out_dir/global_route_overflow.odb
+  error "route: global routing left overflow ($message)"
+}
+report_turned_pins global
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/setup_slow_global.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $out_dir/hold_fast_global.rpt
+puts "route: timing at global route"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# REPAIR AT GLOBAL ROUTE
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt} message]} {
+  write_db $out_dir/global_route_overflow.odb
+  error "route: global routing after repair left overflow ($message)"
+}
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} > $out_dir/setup_slow_repaired.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $out_dir/hold_fast_repaired.rpt
+puts "route: timing after repair at global route"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+write_db $out_dir/global_route.odb
+
+# ANTENNAS
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_antennas
+
+# FILL
+# Plain fill only: decap cells break the kit's Metal1 spacing rule (M1.b).
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration
+report_turned_pins detailed
+
+# ANTENNAS ON THE DETAILED ROUTE
+# The finished wires break rules that the global route did not show, so the
+# repair runs again and the router mends the wires that it touched.
+if {[llength [repair_antennas $diode_cell -ratio_margin $antenna_margin]] > 0} {
+  detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration
+}
+check_antennas
+
+# WRITE
+write_db $out_dir/route.odb
+write_def $out_dir/route.def

@@ -1,0 +1,23 @@
+# GLOBAL ROUTING
+# Metal2 carries most pin access, so it keeps the largest reserve.
+set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 100
+
+# REPAIR AT GLOBAL ROUTE
+set setup_margin 0.05
+set hold_margin 0.10
+
+# ANTENNAS AND FILL
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# DETAILED ROUTING
+set route_end_iteration 64
+
+# PIN ACCESS
+# The turned end banks have their pins on a vertical edge.
+set turned_banks {u_stage_mem.u_s6.u_macro u_stage_mem.u_s7.u_macro}
+
+# EXTRACTION
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
