@@ -8,6 +8,7 @@ BUILD := build/rmdec
 CONFIG := signoff/rmdec.toml
 THREADS ?= 8
 LEAF_ENGINES ?= 3
+CI_MUTANTS ?= ,mutants
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
@@ -43,7 +44,7 @@ FLOORPLAN_CHECK := scripts/check_floorplan.py
 stamp = mkdir -p $(@D); { echo "$(2)"; sha256sum $(1); } > $@.next; \
         if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-.PHONY: all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route final equivalence early check check-floorplan signoff clean FORCE
+.PHONY: unit xcheck check-final test-floorplan-check all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route final equivalence early check check-floorplan signoff clean FORCE
 all: place
 
 # SIMULATION
@@ -147,6 +148,7 @@ equivalence: $(EQUIV_DIR)/pass
 
 # The placement stage writes the netlist beside its DEF.
 $(BUILD)/place/place.v: $(BUILD)/place/place.def ;
+$(BUILD)/final/final.v: $(BUILD)/final/final.def ;
 
 $(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(EQUIV_SYNTH) FORCE
 	@$(call stamp,$(RTL) $(EQUIV_NETLIST) $(EQUIV_SYNTH) $(EQUIV_RTL_JOB) $(EQUIV_LAYOUT_JOB) $(EQUIV_PREPARE_SCRIPT),$(EQUIV_VERSION) $(SYNTH_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
@@ -170,14 +172,39 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	tail -1 $(@D)/rtl/run.log
 	touch $@
 
+# OWN CHECKS
+# The leaf engine's unit bench, the four-state reset check, the routed layout's figures, and
+# the floorplan check with its own test on doctored copies.
+UNIT := $(BUILD)/unit
+unit:
+	mkdir -p $(UNIT)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module rmdec_fht_engine_tb -Mdir $(UNIT)/obj -o tb \
+	  tb/rmdec_fht_engine_tb.sv rtl/rmdec_fht_engine.sv rtl/rmdec_clock_gate.sv tb/models/sg13g2_slgcp_1.v > $(UNIT)/build.log 2>&1 \
+	  || { tail -30 $(UNIT)/build.log; exit 1; }
+	$(UNIT)/obj/tb +seed=1 +verilator+rand+reset+2 > $(UNIT)/run.log 2>&1 || true
+	grep -v '^- ' $(UNIT)/run.log | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $(UNIT)/run.log; exit 1; }
+
+xcheck:
+	scripts/xcheck.sh 1
+
+check-final: $(BUILD)/final/final.def
+	python3 scripts/check_final.py --route-log $(BUILD)/route/route.log --final-log $(BUILD)/final/final.log
+
+test-floorplan-check: $(BUILD)/place/place.def
+	python3 tests/floorplan/test_check_floorplan.py
+
 # CONTINUOUS INTEGRATION
 check:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench$(CI_MUTANTS) --out build/signoff/ci_function
 	python3 model/test_model.py
-	$(MAKE) place
+	$(MAKE) unit
+	$(MAKE) xcheck
+	$(MAKE) final
+	$(MAKE) check-final
 	$(MAKE) early
-	$(MAKE) equivalence
 	$(MAKE) check-floorplan
+	$(MAKE) test-floorplan-check
+	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final/final.v
 
 # SIGN-OFF
 signoff: final

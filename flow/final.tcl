@@ -49,3 +49,42 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SUMMARY FOR CI
+# One line a figure, read by scripts/check_final.py.
+# Inputs that drive nothing (unused AHB fields) and flops whose D is a tie
+# (the reset synchronizers) are listed by the timer but end no path.
+set unconstrained 0
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -verbose
+set setup_report [sta::redirect_string_end]
+foreach line [split $setup_report "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} { continue }
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} { continue }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne "" && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} { continue }
+  }
+  puts "final: unconstrained $name"
+  incr unconstrained
+}
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set unplaced 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isPlaced]} { incr unplaced }
+}
+set grid_errors 0
+foreach supply {VDD VSS} {
+  if {[catch {check_power_grid -net $supply} message]} { incr grid_errors }
+}
+puts "final: unconstrained_endpoints $unconstrained"
+puts "final: unrouted_nets $unrouted"
+puts "final: unplaced_instances $unplaced"
+puts "final: grid_errors $grid_errors"
