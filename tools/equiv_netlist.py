@@ -86,6 +86,43 @@ def main():
                 drivers.setdefault(net, []).append(name)
             else:
                 readers.setdefault(net, []).append((name, pin))
+    # Hold repair may put buffers on the scan path out of a spare flop. A buffer whose input
+    # comes from a spare and whose loads are all scan data pins or spares goes with the spares,
+    # and its output is joined to its input.
+    buffer_cell = re.compile(r"sg13g2_(buf|inv|dlygate)\w*$")
+    carried = {}
+
+    def scan_only(net, seen):
+        loads = readers.get(net, [])
+        if not loads or net in seen:
+            return False
+        seen.add(net)
+        for reader, reader_pin in loads:
+            if reader in spares or reader_pin == SCAN_DATA:
+                continue
+            cell, pins, _ = instances[reader]
+            outputs = [out for pin, out in pins.items() if out and directions[cell].get(pin) == "output"]
+            if not buffer_cell.match(cell) or len(outputs) != 1 or not scan_only(outputs[0], seen):
+                return False
+        return True
+
+    grown = True
+    while grown and spares:
+        grown = False
+        for name, (cell, pins, _) in instances.items():
+            if name in spares or not buffer_cell.match(cell):
+                continue
+            inputs = [net for pin, net in pins.items() if net and directions[cell].get(pin) != "output"]
+            outputs = [net for pin, net in pins.items() if net and directions[cell].get(pin) == "output"]
+            if len(inputs) != 1 or len(outputs) != 1:
+                continue
+            if not any(driver in spares for driver in drivers.get(inputs[0], [])):
+                continue
+            if scan_only(outputs[0], set()):
+                spares.add(name)
+                carried[outputs[0]] = inputs[0]
+                grown = True
+
     port_names = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\S+)\s*;", text, re.M))
     # A spare may feed other spares and scan data pins alone. Each scan data pin that a spare
     # flop fed takes the scan data net of that flop, so every chain stays whole.
@@ -94,6 +131,9 @@ def main():
         cell, pins, _ = instances[name]
         for pin, net in pins.items():
             if not net or directions[cell].get(pin) != "output":
+                continue
+            if net in carried:
+                bypass[net] = carried[net]
                 continue
             base = re.sub(r"\s*\[\d+\]$", "", net.lstrip("\\"))
             if base in port_names or net in port_names:
