@@ -485,6 +485,34 @@ edge facing it.
   pins.
 - 40 um halos around every SRAM.
 
+Derivation
+~~~~~~~~~~
+
+The core is derived from the measured areas of run 04:
+
+=================================  ==========================
+Item                               Area
+=================================  ==========================
+Standard cells after scan swap     2,102,494 um\ :sup:`2`
+Spare sets (364)                   61,421 um\ :sup:`2`
+SRAMs (8 x 512x64, 4 x 256x32)     1,398,773 um\ :sup:`2`
+Sum, divided by 0.62               5,711,000 um\ :sup:`2`
+Core at 1.5:1                      2928.0 x 1950.5 um
+=================================  ==========================
+
+- A 512x64 bank is 784.5 x 191.3 um and a 256x32 memory 416.6 x 118.8 um.
+  Three banks and two channels span the core's width: 3 x 784.5 um leaves
+  574 um, so each channel between north or south banks is 287 um wide, well
+  above the 50 um minimum, and the 40 um halos leave at least 207 um of it
+  for routing.
+- The turned end banks are 191.3 um wide and 784.5 um tall and fit between
+  the north and south rows with the frame buffers or the re-encoder memories
+  beside them.
+- The spare sets are set by the 100 um reach, not by the 2% minimum: sets are
+  added where the row point farthest from any set lies, weighted towards the
+  ingest, the pruner and the register block, until every row point is within
+  90 um (10 um of margin). That takes 364 sets, 2.8% of the cell area.
+
 Signals use Metal1 to Metal5. The grid is Metal1 rails, TopMetal1 and
 TopMetal2 stripes (the block's supply pins), with Metal5 stripes over the
 SRAMs crossing their Metal4 pins. VDDARRAY joins VDD. The static drop stays

@@ -126,6 +126,11 @@ names = ["hburst", "hprot", "hsize"]
 reason = "every access is taken as a 32-bit single transfer, so burst type, protection and size are not used"
 
 [[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are word-aligned, htrans[1] alone tells an active transfer from an idle one, and these write-data bits fall on no register field"
+
+[[allow]]
 what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "the register block has no wait states and always answers OKAY"
