@@ -13,6 +13,7 @@ CASES = os.path.join(HERE, "cases")
 TERMINATOR = 0xFFFFFFFF
 TIE_SCALE = 2                       # coarse LLRs make equal final metrics likely
 TIE_SEARCH = 400
+NOISIER = 1.3                       # noise factor of the frames that reorder the list
 
 
 # RECORDS
@@ -68,6 +69,66 @@ def write_file(name, frames):
         print("  " + frame.describe())
 
 
+# LIST TRACE
+# Records every leaf's ranking and, for each path, the (leaf, survivor, candidate)
+# steps it came through, so frames can be chosen by what happens inside the list.
+
+class TracingDecoder(model.Decoder):
+    def decode(self, llr_bytes):
+        self.leaves = []
+        return super().decode(llr_bytes)
+
+    def decide_leaf(self, node, paths):
+        candidates = [model.leaf_candidates(node.kind, path.llr[node.level]) for path in paths]
+        survivors = super().decide_leaf(node, paths)
+        ranked = model.prune_order([path.valid for path in paths], [path.metric for path in paths],
+                                   [(pair[0].penalty, pair[1].penalty) for pair in candidates])
+        index = len(self.leaves)
+        self.leaves.append((node, candidates, ranked))
+        for t, (c, _, _) in enumerate(ranked[:self.list_size]):
+            survivors[t].steps = getattr(paths[c >> 1], "steps", ()) + ((index, t, c),)
+        return survivors
+
+
+def trace(frame):
+    decoder = TracingDecoder(frame.r, frame.m)
+    winner = decoder.decode(frame.llr)[0]
+    return decoder.leaves, winner.steps
+
+
+def first_order_j(candidate):
+    return sum(bit << t for t, bit in enumerate(candidate.bits[1:]))
+
+
+def seventh_is_candidate_0(frame):
+    """At a leaf before the last, candidate 0 ranks seventh with metric bit 6 set."""
+    leaves, _ = trace(frame)
+    return any(ranked[6][0] == 0 and ranked[6][2] & 0x40 for _, _, ranked in leaves[:-1])
+
+
+def winner_via_high_second(frame):
+    """The decoded path took rank 1 of a 32-point first-order leaf on path 1, 4 or 7
+    whose best two outputs both lie in 28..31."""
+    leaves, steps = trace(frame)
+    for index, _, c in steps:
+        node, candidates, _ = leaves[index]
+        if node.kind == model.FIRST_ORDER and node.level == 5 and c & 1 and (c >> 1) in (1, 4, 7):
+            best, second = candidates[c >> 1]
+            if first_order_j(best) >= 28 and first_order_j(second) >= 28:
+                return True
+    return False
+
+
+def winner_via_survivor_4(frame):
+    """The decoded path was survivor 4 of a 16- or 32-point first-order v-leaf."""
+    leaves, steps = trace(frame)
+    for index, t, _ in steps:
+        node = leaves[index][0]
+        if node.kind == model.FIRST_ORDER and node.level >= 4 and node.is_v_child and t == 4:
+            return True
+    return False
+
+
 def noisy(r, m, seed, sigma=None, scale=model.LLR_SCALE, note=""):
     sigma = model.code_sigma(r, m) if sigma is None else sigma
     message, llr = model.noisy_frame(r, m, seed, sigma, scale)
@@ -75,6 +136,17 @@ def noisy(r, m, seed, sigma=None, scale=model.LLR_SCALE, note=""):
 
 
 # FILES
+
+# (r, m, seed, noise factor, condition), seeds found by a search over the condition
+LIST_ORDER_FRAMES = [
+    (3, 6, 152, 1.0, seventh_is_candidate_0),
+    (3, 7, 84, 1.0, seventh_is_candidate_0),
+    (3, 8, 366, 1.0, winner_via_high_second),
+    (3, 8, 35, NOISIER, winner_via_high_second),
+    (2, 7, 47, NOISIER, winner_via_survivor_4),
+    (3, 7, 139, 1.0, winner_via_survivor_4),
+]
+
 
 def codes_frames():
     """Two noisy frames of every code, each with channel errors, the first with a non-zero message."""
@@ -104,6 +176,13 @@ def list_gain_frames():
         frame = noisy(r, m, seed, sigma, note="seed %d, a list of 1 fails" % seed)
         assert model.decode(r, m, frame.llr, list_size=1).message != frame.sent
         assert frame.result.message == frame.sent
+        frames.append(frame)
+
+    # a low-ranked survivor decides the outcome
+    for r, m, seed, factor, condition in LIST_ORDER_FRAMES:
+        sigma = factor * model.code_sigma(r, m)
+        frame = noisy(r, m, seed, sigma, note="seed %d, %s" % (seed, condition.__name__))
+        assert condition(frame), "RM(%d,%d) seed %d: %s" % (r, m, seed, condition.__doc__)
         frames.append(frame)
     return frames
 
