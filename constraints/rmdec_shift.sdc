@@ -16,6 +16,9 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 # Shift holds scan_en at 1: the flops take their scan inputs and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds the fabric reset inactive while the chains shift; with test_mode at 1 it
+# would otherwise reach core flops directly, with no recovery budget in this mode.
+set_case_analysis 1 [get_ports hresetn]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -58,10 +61,10 @@ set_output_delay {*}$fabric_outside -max 5.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # CROSSINGS BETWEEN CLK AND HCLK
-# The tester runs the two clocks from separate sources, and no chain crosses between them, so the
-# functional crossings keep the bound of one core period that they have in use.
+# The tester runs the two clocks from separate sources and no chain crosses between them.
+# Core-to-fabric crossings keep their functional bound of one core period while shifting.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Same bound in the fabric-to-core direction.
+# Fabric-to-core crossings keep their functional bound of one core period while shifting.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # No hold check between asynchronous clocks: the synchronizers tolerate any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
@@ -69,8 +72,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # CORE RESET
-# With test_mode at 1, rst_n reaches the core's flops directly. The tester holds it still while
-# shifting, so it has no input delay and keeps the bound of one core period.
+# With test_mode at 1, rst_n reaches the core's flops directly and the tester holds it still.
+# The asynchronous core reset keeps its functional bound of one core period while shifting.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n does not change while the chains shift, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]

@@ -95,6 +95,13 @@ foreach macro $macros {
 }
 puts "place: [llength $capture_flops] read data flops put at their SRAM pins, $unbuffered of them unbuffered"
 
+# TIE CELLS
+# Flops with no reset in the RTL keep RESET_B tied high, and the SRAMs' BIST
+# inputs are tied low. Each such pin gets a tie cell of its own beside it, so
+# that no tie net reaches across the moved capture flops or along a macro edge.
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+
 # LEGALIZE AND REPAIR
 # scan_en reaches every flop and is under case analysis in the modes, so it
 # is buffered with the case ports. The capture flops are held while the
