@@ -16,6 +16,8 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
 02   throughput fix               bench       -        -      -           -       -                      -
 03   synthesis reading fix        bench       -        -      -           -       -                      -
 04   first routed layout          GDS         +0.37    0.00   +0.03       0       0                      2.26
+05   first whole sign-off, run    sign-off    pass     -      pass        -       0                      2.26
+     04's layout (no DRC result)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no

@@ -20,7 +20,9 @@ Figures come from run 04 (`runs/r04-first-routed-layout.rst`) and the
 bench in the sign-off's bench check, on the tree of commit 7ae0752 with the
 layout scripts of commit 65a8309. Setup is at the slow corner (1.08 V,
 125 C) and hold at the fast corner, both with 5% OCV, from the flow's own
-extraction; the sign-off's timing has not yet judged this layout.
+extraction. The first whole sign-off run on the same layout
+(`runs/r05-first-signoff.rst`, commit cc498d6) passed setup and hold in mode
+`func` at every corner, and LVS, IR drop, power and gate simulation.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -31,8 +33,8 @@ extraction; the sign-off's timing has not yet judged this layout.
 | Outline | 1.5:1, 62% start | 2928.0 x 1950.5 um core, 62.4% | run 04 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | run 04 |
 | Spares | 2% of cell area, 100 um reach | 2.82%, 90 um | run 04 |
-| Static IR drop | 3% per rail | not measured yet | - |
-| DRC, LVS | clean, no waiver | not run yet | - |
+| Static IR drop | 3% per rail | within the limit (sign-off check passed) | run 05 |
+| DRC, LVS | clean, no waiver | LVS clean; DRC not finished | run 05 |
 | Sign-off | SIGNOFF PASS | not signed off | - |
 
 ## Status
@@ -50,12 +52,15 @@ Closed:
 
 Open (each stands in `signoff/pending` with its reason):
 
-- No whole sign-off run has finished on the routed layout; timing in mode
-  `shift`, DRC, LVS, power and IR drop are unjudged.
-- Max slew at S0's `A_DIN` pins at the slow corner (up to 0.96 ns against
-  0.60 ns), and only 0.03 ns of hold in hand.
-- Coverage is judged from RTL freeze on, which has not been declared.
-- Five surviving mutants need better tests (listed in the last mutant run).
+- DRC: the kit's deck had not finished on run 04's GDS when the run was
+  stopped.
+- Slew and capacitance at the slow corner (278 pins, worst 3.08 ns at the
+  read-data flops' RESET_B against 2.51 ns; S0's `A_DOUT[4]` at 111 fF), and
+  only 0.03 ns of hold in hand.
+- Shift-mode recovery (-0.22 ns), the unused AHB inputs and two exception
+  reasons: fixed since run 05, not yet judged by a whole run.
+- Two mutants survive that no port can show (reasons in `runs/`); RTL freeze
+  has not been declared.
 - Revision B is not built.
 
 ## Use
