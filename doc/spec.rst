@@ -488,16 +488,19 @@ edge facing it.
 Derivation
 ~~~~~~~~~~
 
-The core is derived from the measured areas of run 04:
+The core is derived from the areas that the floorplan stage measures on the
+synthesized netlist of the frozen RTL, with every flop counted at its scan
+twin's size:
 
 =================================  ==========================
 Item                               Area
 =================================  ==========================
 Standard cells after scan swap     2,102,494 um\ :sup:`2`
-Spare sets (364)                   61,421 um\ :sup:`2`
+Spare allowance (2% of the cells)  42,050 um\ :sup:`2`
 SRAMs (8 x 512x64, 4 x 256x32)     1,398,773 um\ :sup:`2`
 Sum, divided by 0.62               5,711,000 um\ :sup:`2`
 Core at 1.5:1                      2928.0 x 1950.5 um
+Die with its margins               2948.2 x 1973.2 um, 5.817 mm\ :sup:`2`
 =================================  ==========================
 
 - A 512x64 bank is 784.5 x 191.3 um and a 256x32 memory 416.6 x 118.8 um.
@@ -505,13 +508,32 @@ Core at 1.5:1                      2928.0 x 1950.5 um
   574 um, so each channel between north or south banks is 287 um wide, well
   above the 50 um minimum, and the 40 um halos leave at least 207 um of it
   for routing.
-- The turned end banks are 191.3 um wide and 784.5 um tall and fit between
-  the north and south rows with the frame buffers or the re-encoder memories
-  beside them.
+- The turned end banks are 191.3 um wide and 784.5 um tall. Each end column
+  holds a bank row's edge, a turned bank, two 256x32 memories and three
+  100 um gaps, which leaves 246 um between the two memories for the port.
+- Where a column gap faces a pin edge (S3 under S6, S0 over FB1, S5 under
+  RE0, S2 over S7), the 100 um hold two 40 um halos and 20 um of rows. The
+  read data flops of that pin edge sit in these rows, in line with their
+  pins. With a 60 um gap the halos met, and those flops were placed up to
+  165 um away, which broke the read data pins' capacitance limit (run 05).
+- The gaps between two edges without pins (S6 and FB0, RE1 and S7) are
+  routing channels with a placement blockage, as are the gaps in the rows.
 - The spare sets are set by the 100 um reach, not by the 2% minimum: sets are
   added where the row point farthest from any set lies, weighted towards the
   ingest, the pruner and the register block, until every row point is within
-  90 um (10 um of margin). That takes 364 sets, 2.8% of the cell area.
+  90 um (10 um of margin). On the floorplan of run 06 that takes 341 sets,
+  57,540 um\ :sup:`2` or 2.7% of the cells, so the measured starting
+  utilization is 62.3%. After legalization the farthest row point lies
+  96.2 um from the middle of its nearest set.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 7ae0752 with ``LEAF_ENGINES = 3``. The outline
+above (core 2928.0 x 1950.5 um, die 2948.2 x 1973.2 um) is fixed in the
+floorplan from then on. A later RTL change needs a reason from a report, a
+review finding or a failing test, and the commit that makes it gives that
+reason.
 
 Signals use Metal1 to Metal5. The grid is Metal1 rails, TopMetal1 and
 TopMetal2 stripes (the block's supply pins), with Metal5 stripes over the

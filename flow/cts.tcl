@@ -36,6 +36,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 # SRAM CLOCKS ON THE TREE
 set read_flops [dict create]
 foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL"} { continue }
   if {[regexp {^(.*)\.dout\\?\[[0-9]+\\?\]} [$inst getName] -> wrapper]} { dict lappend read_flops $wrapper.u_macro $inst }
 }
 foreach pin $sram_clock_pins {
@@ -54,10 +55,9 @@ foreach pin $sram_clock_pins {
       }
       set net $up
     }
-    if {$net ne "NULL"} { dict incr uses [$net getName] }
+    if {$net ne "NULL"} { dict incr uses $net }
   }
-  dict for {name count} $uses {
-    set net [$block findNet $name]
+  dict for {net count} $uses {
     set fanout [llength [$net getITerms]]
     if {$fanout <= $cts_cluster_size && $count > $best} {
       set choice $net

@@ -169,8 +169,10 @@ foreach inst [$block getInsts] {
 # Rows stop at the halos, so no rail runs over an SRAM.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The gaps between neighbours in the rows and end columns are routing
-# channels: a hard placement blockage fills each one.
+# The gaps between neighbours in the rows, and the end-column gaps between
+# two edges without pins, are routing channels: a hard placement blockage
+# fills each one. Where a column gap faces an SRAM's pin edge it keeps rows
+# between the two halos for that SRAM's read data flops.
 proc channel {a b} {
   set block [ord::get_db_block]
   set box_a [[$block findInst $a] getBBox]
@@ -187,7 +189,7 @@ lassign $frame_buffers fb0 fb1
 lassign $reencoder_rams re0 re1
 set channel_count 0
 foreach pair [list [list $s0 $s1] [list $s1 $s2] [list $s3 $s4] [list $s4 $s5] \
-    [list $s3 $s6] [list $s6 $fb0] [list $fb1 $s0] [list $s5 $re0] [list $re1 $s7] [list $s7 $s2]] {
+    [list $s6 $fb0] [list $re1 $s7]] {
   channel {*}$pair
   incr channel_count
 }

@@ -11,6 +11,14 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
+# TIE CELLS
+# Synthesis drives every tied pin from one tie cell: RESET_B of the flops
+# without a reset, and the SRAMs' mask and test inputs. Timing-driven
+# placement would buffer that net into a tree whose slew fails at the slow
+# corner, so each pin gets a tie cell of its own first.
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+
 # PLACE
 if {$timing_driven} {
   global_placement -timing_driven -density $place_density

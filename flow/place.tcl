@@ -102,6 +102,9 @@ puts "place: [llength $capture_flops] read data flops put at their SRAM pins, $u
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
 # LEGALIZE AND REPAIR
 # scan_en reaches every flop and is under case analysis in the modes, so it
 # is buffered with the case ports. The capture flops are held while the

@@ -22,6 +22,8 @@ UTILIZATION = 0.62
 ASPECT = 1.5
 HALO = 40.0
 CHANNEL = 50.0
+ROW = 3.78
+CAPTURE_ROWS = 2
 SPARE_SHARE = 0.02
 SPARE_REACH = 100.0
 CHAINS = 16
@@ -160,7 +162,7 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)", entry)
         if not match:
             continue
-        for wire in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+\w+\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry):
+        for wire in re.finditer(r"(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)\s+(\d+)\s+(?:\+\s+SHAPE\s+\w+\s+)?\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry):
             layer, width, x0, y0, x1, y1 = wire.groups()
             x1 = x0 if x1 == "*" else x1
             y1 = y0 if y1 == "*" else y1
@@ -284,8 +286,8 @@ def check_macros(report, design, masters, settings, core):
 
 
 def check_keepouts(report, design, masters, boxes):
-    pairs = [("S0", "S1"), ("S1", "S2"), ("S3", "S4"), ("S4", "S5"), ("S3", "S6"), ("S6", "FB0"),
-             ("FB1", "S0"), ("S5", "RE0"), ("RE1", "S7"), ("S7", "S2")]
+    pairs = [("S0", "S1"), ("S1", "S2"), ("S3", "S4"), ("S4", "S5"), ("S6", "FB0"), ("RE1", "S7")]
+    capture_gaps = [("S3", "S6"), ("FB1", "S0"), ("S5", "RE0"), ("S7", "S2")]
     cells = []
     for name, component in design["components"].items():
         master = masters.get(component["master"])
@@ -312,6 +314,16 @@ def check_keepouts(report, design, masters, boxes):
         report.item(f"channels:{a}-{b}:blockage", covers(design["blockages"], gap), f"{gap}")
         intruders = inside(gap)
         report.item(f"channels:{a}-{b}:empty", not intruders, f"{len(intruders)} cells, e.g. {intruders[:2]}")
+
+    # Column gaps in front of a pin edge keep rows for the read data flops.
+    for a, b in capture_gaps:
+        low, high = (boxes[a], boxes[b]) if boxes[a][3] <= boxes[b][1] else (boxes[b], boxes[a])
+        bottom, top = low[3] + HALO, high[1] - HALO
+        left, right = max(low[0], high[0]), min(low[2], high[2])
+        rows = [row for row in design["rows"] if bottom - 1e-6 <= row[1] and row[1] + ROW <= top + 1e-6
+                and row[0] < right and row[2] > left]
+        report.item(f"channels:{a}-{b}:capture_rows", len({row[1] for row in rows}) >= CAPTURE_ROWS,
+                    f"{len({row[1] for row in rows})} rows between the halos")
 
     for name, component in design["components"].items():
         if not masters.get(component["master"], {}).get("block"):

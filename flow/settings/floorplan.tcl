@@ -10,7 +10,9 @@ set site_width 0.48
 # MACROS
 set macro_halo 40.0
 set channel_min 50.0
-set column_channel 60.0
+# Two halos and four rows, for the read data flops of a pin edge that faces
+# the next SRAM up or down the end column.
+set column_channel 100.0
 set bank_pattern {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set buffer_pattern {RM_IHPSG13_1P_256x32_c2_bm_bist}
 set frame_buffer_names {(?i)(ingest|fb)}
