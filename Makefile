@@ -44,7 +44,7 @@ FLOORPLAN_CHECK := scripts/check_floorplan.py
 stamp = mkdir -p $(@D); { echo "$(2)"; sha256sum $(1); } > $@.next; \
         if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-.PHONY: unit xcheck check-final test-floorplan-check all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route final equivalence early check check-floorplan signoff clean FORCE
+.PHONY: unit xcheck check-final test-floorplan-check scan-shift test-scan-shift all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route final equivalence early check check-floorplan signoff clean FORCE
 all: place
 
 # SIMULATION
@@ -193,22 +193,40 @@ check-final: $(BUILD)/final/final.def
 test-floorplan-check: $(BUILD)/place/place.def
 	python3 tests/floorplan/test_check_floorplan.py
 
+# SCAN SHIFT
+# Every chain of the routed netlist is traced and shifted in the simulator, and the check's own
+# test runs it on doctored copies.
+scan-shift: $(BUILD)/final/final.v
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final/final.v --chains $(BUILD)/scan_stitch/chains.txt --out $(BUILD)/scan_shift
+
+test-scan-shift: $(BUILD)/final/final.v
+	python3 tests/scan/test_scan_shift.py --netlist $(BUILD)/final/final.v --chains $(BUILD)/scan_stitch/chains.txt --out $(BUILD)/scan_shift_test
+
 # CONTINUOUS INTEGRATION
 check:
-	signoff run $(CONFIG) --only lock,design,bench$(CI_MUTANTS) --out build/signoff/ci_function
+	signoff run $(CONFIG) --only lock,design,bench,coverage$(CI_MUTANTS) --out build/signoff/ci_function
 	python3 model/test_model.py
 	$(MAKE) unit
 	$(MAKE) xcheck
 	$(MAKE) final
 	$(MAKE) check-final
+	$(MAKE) scan-shift
+	$(MAKE) test-scan-shift
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) test-floorplan-check
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final/final.v
 
 # SIGN-OFF
+# The sign-off command, then our own checks beside it.
 signoff: final
 	signoff run $(CONFIG)
+	$(MAKE) xcheck
+	$(MAKE) check-final
+	$(MAKE) scan-shift
+	$(MAKE) test-scan-shift
+	$(MAKE) check-floorplan
+	$(MAKE) test-floorplan-check
 
 clean:
 	rm -rf $(BUILD)
