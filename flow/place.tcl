@@ -118,6 +118,17 @@ improve_placement
 foreach flop $capture_flops { $flop setPlacementStatus PLACED }
 check_placement
 
+# Timing repair after the tree took the buffer off rst_n, whose paths have
+# slack to spare, so the nets between the ports and their buffers are held.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk hclk} || [llength [$net getITerms]] == 0} { continue }
+  $net setDoNotTouch 1
+  incr held_ports
+}
+puts "place: $held_ports port nets held"
+
 # REPORT
 set out_dir $build_dir/place
 file mkdir $out_dir
