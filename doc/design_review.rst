@@ -121,7 +121,8 @@ specification, and the test or run that covers it. No requirement was eased.
      - The core is sized from the cell area after the scan swap and with the
        spares, before the clock tree.
      - The floorplan check in CI measures starting utilization on the placed
-       database.
+       database (62.3% in run 06), and its test shows the item failing on a
+       die grown by 5%.
    * - R12
      - medium
      - The register block, about 49,000 um\ :sup:`2` at 62%, does not fit a
@@ -137,8 +138,10 @@ specification, and the test or run that covers it. No requirement was eased.
      - Pin access is checked at the first global and detailed route, and the
        ends are placed unturned if it fails. Spare distance is measured over
        the standard-cell rows, in a straight line.
-     - First routed run's report on those pins. The spare-distance part of
-       the floorplan check.
+     - The routing stage's report on those pins (348 of 348 reached on each
+       turned bank at global and detailed route in runs 04 and 06). The
+       spare-distance part of the floorplan check (96.2 um in run 06), whose
+       test shows it failing with six sets taken out.
    * - S1
      - high (revision B)
      - Keeping the old rule and also taking a beat when ready was 1 in the

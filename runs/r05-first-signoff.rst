@@ -3,9 +3,10 @@ Run 05: first whole sign-off run
 
 The sign-off command ran in full (``signoff run signoff/rmdec.toml -j 8``) on
 run 04's layout, from commit cc498d6 with the pending list of that commit.
-Every check finished except DRC, which was still running when the run was
-stopped at the end of the session, so there is no DRC result and no verdict
-line. A "FAIL" on a check whose only failing item is ``pending/*`` means that
+Every check finished. DRC was the last, after 9,588 s (the main rules took
+about 40 minutes and the extra rules, which run on one core, the rest), and
+its 862 rules left no marker. The record was read from the report after that
+session had ended, so the verdict line was not seen. A "FAIL" on a check whose only failing item is ``pending/*`` means that
 the check passed and its pending row was stale; the rows were removed
 afterwards.
 
@@ -57,10 +58,13 @@ The real misses:
    fail recovery/shift/slow_1p08V_125C: -0.22169 ns (at least 0), hresetn to u_cdc.metric_hold[6]$_DFFE_PP0P_/RESET_B
    fail unread_input: 27 unread inputs not listed under [[allow]] what = "unread_input"
    fail reasons: 2 of 16 exceptions have no reason (set_max_delay at constraints/rmdec_shift.sdc:63 and :74)
+   fail port_buffers: 101 ports meet logic with no buffer or pad between: haddr[10], haddr[11], haddr[2], haddr[3], haddr[4] and 96 more
 
 Setup and hold in mode ``func`` passed at every corner (41 of 42 slack items;
 the one miss is the shift-mode recovery above). Mutants passed, with two
-survivors that no port can show. LVS, IR drop, power and gate simulation passed.
+survivors that no port can show. LVS, DRC, IR drop, power and gate simulation
+passed. The electrical check also found 101 ports with no buffer of their own
+(``port_buffers``), which the first record of this run missed.
 
 Fixes made since, not yet judged by a whole run: an allow entry for the 27
 unused AHB inputs (commit 81e0540), reworded shift

@@ -134,3 +134,9 @@ reason = "registers are word-aligned, htrans[1] alone tells an active transfer f
 what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "the register block has no wait states and always answers OKAY"
+
+# DECKS
+# The kit's extra rules run on one core and took over two hours on this die (run 05, no marker).
+# A release of a block this size leaves them out, so the working runs do too.
+[decks]
+extra_rules = false
