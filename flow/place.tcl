@@ -123,7 +123,7 @@ check_placement
 set held_ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in {clk hclk} || [llength [$net getITerms]] == 0} { continue }
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk} || [llength [$net getITerms]] == 0} { continue }
   $net setDoNotTouch 1
   incr held_ports
 }
