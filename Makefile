@@ -44,7 +44,7 @@ FLOORPLAN_CHECK := scripts/check_floorplan.py
 stamp = mkdir -p $(@D); { echo "$(2)"; sha256sum $(1); } > $@.next; \
         if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-.PHONY: unit xcheck check-final test-floorplan-check scan-shift test-scan-shift all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route final equivalence early check check-floorplan signoff clean FORCE
+.PHONY: unit xcheck check-final test-floorplan-check scan-shift test-scan-shift picture all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route final equivalence early check check-floorplan signoff clean FORCE
 all: place
 
 # SIMULATION
@@ -216,6 +216,13 @@ check:
 	$(MAKE) check-floorplan
 	$(MAKE) test-floorplan-check
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final/final.v
+
+# PICTURE
+# The layout picture in doc/images is drawn from the final DEF by this target.
+picture: $(BUILD)/final/final.def
+	RMDEC_BUILD=$(BUILD) RMDEC_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+	  > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+	cp $(BUILD)/final/final.png doc/images/rmdec_layout.png
 
 # SIGN-OFF
 # The sign-off command, then our own checks beside it.
