@@ -35,7 +35,7 @@ LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # A stage's inputs are its script and the settings files that the script sources.
 FLOW_COMMON := $(wildcard scripts/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl)
 stage_inputs = flow/$(1).tcl $(addprefix flow/,$(shell grep -o 'settings/[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null | sort -u))\
-               $(if $(filter final,$(1)),flow/merge_gds.py)
+               $(if $(filter final,$(1)),flow/merge_gds.py) $(if $(filter eco,$(1)),flow/eco_nets.py)
 FLOW_ENV = RMDEC_HOOKS=$(PNR_HOOKS) RMDEC_BUILD=$(BUILD) RMDEC_SDC=$(SDC_FUNC) RMDEC_SHIFT_SDC=$(SDC_SHIFT) RMDEC_THREADS=$(THREADS)
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
@@ -44,7 +44,7 @@ FLOORPLAN_CHECK := scripts/check_floorplan.py
 stamp = mkdir -p $(@D); { echo "$(2)"; sha256sum $(1); } > $@.next; \
         if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-.PHONY: unit xcheck check-final test-floorplan-check scan-shift test-scan-shift picture all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route final equivalence early check check-floorplan signoff clean FORCE
+.PHONY: unit xcheck check-final test-floorplan-check scan-shift test-scan-shift picture all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route eco final equivalence early check check-floorplan signoff clean FORCE
 all: place
 
 # SIMULATION
@@ -121,7 +121,8 @@ $(eval $(call layout_stage,scan_stitch,spares))
 $(eval $(call layout_stage,place,scan_stitch))
 $(eval $(call layout_stage,cts,place))
 $(eval $(call layout_stage,route,cts))
-$(eval $(call layout_stage,final,route))
+$(eval $(call layout_stage,eco,route))
+$(eval $(call layout_stage,final,eco))
 
 # CHECKS ON THE PLACED DESIGN
 early: $(BUILD)/place/place.def
@@ -188,7 +189,7 @@ xcheck:
 	scripts/xcheck.sh 1
 
 check-final: $(BUILD)/final/final.def
-	python3 scripts/check_final.py --route-log $(BUILD)/route/route.log --final-log $(BUILD)/final/final.log
+	python3 scripts/check_final.py --route-log $(BUILD)/route/route.log --route-log $(BUILD)/eco/eco.log --final-log $(BUILD)/final/final.log
 
 test-floorplan-check: $(BUILD)/place/place.def
 	python3 tests/floorplan/test_check_floorplan.py

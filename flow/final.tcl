@@ -6,7 +6,7 @@ set_thread_count $thread_count
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build_dir/route/route.odb
+read_db $build_dir/eco/eco.odb
 
 # CHECKS
 check_placement

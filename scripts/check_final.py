@@ -16,11 +16,12 @@ LIMITS = {
 }
 
 
-def read_figures(route_log, final_log):
+def read_figures(route_logs, final_log):
     figures = {}
-    violations = re.findall(r"Number of violations = (\d+)", open(route_log).read())
-    if violations:
-        figures["router_violations"] = float(violations[-1])
+    for route_log in route_logs:
+        violations = re.findall(r"Number of violations = (\d+)", open(route_log).read())
+        if violations:
+            figures["router_violations"] = float(violations[-1])
     for line in open(final_log):
         slack = re.match(r"worst slack (max|min) (-?[0-9.]+)\s*$", line)
         if slack:
@@ -47,7 +48,8 @@ def read_pending(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--route-log", required=True)
+    parser.add_argument("--route-log", required=True, action="append",
+                        help="detailed routing logs in the order they ran; the last count found is judged")
     parser.add_argument("--final-log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()

@@ -21,3 +21,9 @@ set turned_banks {u_stage_mem.u_s6.u_macro u_stage_mem.u_s7.u_macro}
 
 # EXTRACTION
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# ECO
+# The router keeps Metal1 0.18 um from an SRAM's Metal1 obstruction, but the
+# kit's rule M1.e asks 0.22 um beside a wide line. Nets with Metal1 this close
+# are routed again around a keep-out band.
+set sram_metal1_band 0.3
