@@ -17,9 +17,20 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
 03   synthesis reading fix        bench       -        -      -           -       -                      -
 04   first routed layout          GDS         +0.37    0.00   +0.03       0       0                      2.26
 05   first whole sign-off, run    sign-off    pass     -      pass        -       0                      2.26
-     04's layout (no DRC result)
+     04's layout (DRC clean)
+06   tie cells, port buffers,     GDS         +0.72    0.00   +0.05       0       0                      2.47
+     rows at column pin edges
+07   whole sign-off, run 06's     sign-off    +0.75    0.00   +0.06       0       0 (sign-off DRC: 1)    2.47
+     flow (fill tied)
+08   whole sign-off after the     sign-off    +0.75    0.00   +0.06       0       0 (sign-off DRC: 0)    2.47
+     Metal1 ECO stage
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
 record of its own; its figures are in run 04's record. Run 04's area is the
 placed cell area with spares, clock tree and repair buffers, fill excluded.
+From run 06 on it is the sign-off's cell area of the same layout, which holds
+19,495 tie cells (one for each tied pin). The DRC count is the sign-off
+deck's, without the kit's extra rules. Runs 06 and 07
+share one layout: the flow rebuilt after run 06's stopped sign-off run gives
+the same final DEF up to the fill cells' supply connections.
