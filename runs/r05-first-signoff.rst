@@ -5,10 +5,10 @@ The sign-off command ran in full (``signoff run signoff/rmdec.toml -j 8``) on
 run 04's layout, from commit cc498d6 with the pending list of that commit.
 Every check finished. DRC was the last, after 9,588 s (the main rules took
 about 40 minutes and the extra rules, which run on one core, the rest), and
-its 862 rules left no marker. The record was read from the report after that
-session had ended, so the verdict line was not seen. A "FAIL" on a check whose only failing item is ``pending/*`` means that
-the check passed and its pending row was stale; the rows were removed
-afterwards.
+its 862 rules left no marker. The DRC result was read from the report file
+afterwards, so no verdict line was kept. A "FAIL" on a check whose only
+failing item is ``pending/*`` means that the check passed and its pending
+row was stale; the rows were removed afterwards.
 
 Verdict lines, as printed:
 
