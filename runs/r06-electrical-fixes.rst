@@ -2,7 +2,9 @@ Run 06: tie cells, port buffers and rows in front of the column pin edges
 ==========================================================================
 
 Run 05's electrical misses had three causes, and each was fixed in the flow
-before this run. The RTL is unchanged (commit 7ae0752).
+before this run. The RTL is unchanged (commit 7ae0752). The probe below ran
+on the layout of commit 3d1f0cf, and the flow figures and the stopped whole
+run on that of commit a9d9eac (port nets held).
 
 - Synthesis drives every tied pin from a single tie cell. Timing-driven
   global placement then buffered that net into trees of buffers and
@@ -26,7 +28,9 @@ pin.
 Flow figures
 ------------
 
-The full flow took about 8 minutes at 8 threads. Timing is the flow's own,
+The full flow took about 8 minutes at 8 threads. The floorplan, spare and
+placement figures below are unchanged in runs 07 and 08, whose later commits
+touch only the port nets' supply filter and the routing. Timing is the flow's own,
 from extracted wires at the end.
 
 ========================  ======================  ======================

@@ -42,11 +42,11 @@ at the fast corner, with 5% OCV and extracted parasitics.
 |---|---|---|---|
 | Core clock, setup | 8.0 ns | +0.749 ns slack (func; shift +2.575) | run 08, sign-off |
 | Hold | 50 ps uncertainty | +0.063 ns slack (func and shift) | run 08, sign-off |
-| RM(3,10) codeword | at most 3,000 cycles | 2,749 cycles | bench workload run |
+| RM(3,10) codeword | at most 3,000 cycles | 2,749 cycles | run 08, sign-off bench check |
 | Size | about 105,000 instances | 118,621 synthesized cells (111,667 logic cells), 161,502 placed with 19,495 tie cells | run 08, sign-off size and placement checks |
-| Outline | 1.5:1, 62% start | 2928.0 x 1950.5 um core, 62.3% | run 06 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | run 06 |
-| Spares | 2% of cell area, 100 um reach | 2.50%, 96.2 um | run 06, floorplan check |
+| Outline | 1.5:1, 62% start | 2928.0 x 1950.5 um core, 62.3% | run 08, floorplan check |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | run 08, sign-off routing check |
+| Spares | 2% of cell area, 100 um reach | 2.50%, 96.2 um | run 08, floorplan check |
 | Static IR drop | 3% per rail | 0.08% (1.0 mV) | run 08, sign-off |
 | DRC, LVS | clean, no waiver | 0 DRC markers (main rules), LVS clean | run 08, sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 08 |
