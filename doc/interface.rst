@@ -205,3 +205,93 @@ Core reset in any cycle of the RUN       the core rereads RUN after the reset; C
 crossing                                 RUN, and decoding starts with a new frame
 Both resets together                     as each alone; no done event
 =======================================  ===================================================
+
+Revision B
+----------
+
+Revision B changes the LLR port's handshake for a demapper that acts on a
+registered copy of ``llr_ready``, and adds a TIE bit to STATUS. Everything
+not named here is as in revision A. The two changes are separate, so a
+revision B with the LLR port change alone is also defined: it has no TIE
+bit, and STATUS bit 4 reads 0 as in revision A.
+
+LLR port
+~~~~~~~~
+
+- A beat is taken at a ``clk`` edge when ``llr_valid`` is 1 in the cycle that
+  ends there and ``llr_ready`` was 1 in the cycle before it. ``llr_ready`` in
+  the same cycle takes nothing. A source that samples ready at each edge and
+  drives valid from that copy therefore has each beat taken exactly once, at
+  the first beat of a run and after every stall (case S1 of the design
+  review).
+- The source holds a beat on the port until it is taken. A beat offered in a
+  cycle after a cycle with ``llr_ready`` at 0 is not taken.
+- ``llr_ready`` is 0 when fewer than 4 skid entries are free, counting the
+  beat taken at the last edge. A beat can still be taken in the first cycle
+  with ready at 0, and the 4 entries cover it, the two beats before it that
+  the registered ready had already admitted, and the entry that the next
+  beat is written to. The skid buffer never overflows.
+- When RUN falls in the middle of a frame, the block takes the rest of the
+  frame. While RUN is 0, ``llr_ready`` is never 1 in two cycles in a row, so
+  the rest of a stopped frame is taken at up to one beat every other cycle,
+  and at most one beat follows the frame's last beat. With ready taken from
+  the cycle before, a ready that stayed 1 would let two beats follow it, and
+  the skid buffer keeps only one for the next run. The beat that follows is
+  kept as beat 0 of the next run, starts no frame and does not hold BUSY
+  (case S4), as in revision A. The source continues the next run from the
+  beat after it.
+- The other rules of the LLR port hold as in revision A.
+
+TIE
+~~~
+
+STATUS bit 4 is TIE, W1C, reset value 0. The reset value of STATUS stays
+0x00000001.
+
+==============================  ============================================================
+Rule                            Behaviour
+==============================  ============================================================
+Set                             by the done event of a codeword whose final path metrics of
+                                slots 0 and 1 are equal while slot 1 is valid, in the same
+                                ``hclk`` cycle in which DONE is set
+Slot 1 not valid                TIE is not set. Slot 1 is valid after every codeword, since
+                                the first leaf gives slot 0 two candidates, so this is not
+                                seen at the ports
+No tie                          a codeword whose two best metrics differ leaves TIE as it is
+Clear                           a write to STATUS with bit 4 set
+Set and clear in one cycle      TIE stays set
+Read after write                as for the other sticky bits: a read whose address phase is
+                                the data phase of a write to STATUS returns TIE after that
+                                write, with the clear applied and that cycle's event
+                                included; a read and an event in the same cycle return the
+                                value before the event
+``hresetn`` alone               TIE is 0 and the flag held in the core for the next event is
+                                0. A codeword that completes after the fabric has settled
+                                sets TIE by its own metrics
+``rst_n`` alone                 TIE keeps its value. The reset raises no done event, so it
+                                sets no TIE; the held flag is reloaded at the next
+                                codeword's done strobe, before its event crosses
+Both resets                     TIE is 0 and no event follows
+``irq``                         TIE does not drive ``irq``; the DONE event that carries it
+                                does, through DONE_IE
+==============================  ============================================================
+
+The core takes the flag with the same done strobe as the METRIC value and
+holds it until the next codeword's strobe, so TIE and METRIC always describe
+the codeword of the event that set DONE, however long ``msg_ready`` stalls
+(case R8 of the design review).
+
+Requests that meet, revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  ===================================================
+Case                                     Outcome
+=======================================  ===================================================
+TIE cleared and set in one cycle         TIE stays set
+Write then read of STATUS                the read returns TIE after the write
+RUN falls with LLRs offered every cycle  the frame completes at one beat every other
+                                         cycle, at most one more beat is kept as beat 0
+                                         of the next run, and BUSY falls
+``llr_valid`` with ready 0 the cycle     the beat is not taken; the source holds it
+before
+=======================================  ===================================================
