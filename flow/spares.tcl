@@ -84,6 +84,35 @@ foreach pattern $spare_dense_regions {
   set high [expr {[llength $xs] - 1 - $low}]
   lappend dense_boxes [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
 }
+# Sets inside the box of a unit named in spare_extra_cells also get the
+# cells listed there.
+set extra_boxes {}
+foreach {pattern cells} $spare_extra_cells {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^($pattern)" [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 20} { error "spares: no unit matches $pattern" }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set low [expr {[llength $xs] / 20}]
+  set high [expr {[llength $xs] - 1 - $low}]
+  lappend extra_boxes [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]] $cells
+}
+proc set_cells {x y} {
+  set cells $::spare_cells
+  foreach {box extra} $::extra_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend cells {*}$extra }
+  }
+  return $cells
+}
+
 proc weight {x y} {
   foreach box $::dense_boxes {
     lassign $box x0 y0 x1 y1
@@ -170,7 +199,7 @@ foreach site $sites {
   [$tie_high findITerm L_HI] connect $high
   set members [list $tie $tie_high]
   set k 0
-  foreach cell $spare_cells {
+  foreach cell [set_cells $x $y] {
     set inst [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_$k]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -197,8 +226,12 @@ foreach site $sites {
   incr index
 }
 close $record
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}] }
+}
 puts [format "spares: %d sets, %.0f um2, %.2f%% of %.0f um2 of cells, reach %.1f um" \
-  $index [expr {$index * $set_area}] [expr {100.0 * $index * $set_area / $cell_area}] $cell_area [expr {$far / $dbu}]]
+  $index $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area [expr {$far / $dbu}]]
 global_connect
 
 # WRITE

@@ -447,7 +447,7 @@ def check_spares(report, design, masters):
         count = {}
         for member in members:
             count[member["master"]] = count.get(member["master"], 0) + 1
-        if any(count.get(master, 0) != number for master, number in SPARE_SET.items()):
+        if any(count.get(master, 0) < number for master, number in SPARE_SET.items()):
             incomplete.append(index)
     report.item("spares:sets_complete", not incomplete, f"{incomplete[:5]}")
 
