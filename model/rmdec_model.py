@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Bit-exact reference model and cycle schedule of the Pileus-RMDEC decoder.
 
+import argparse
 import math
 import random
 import sys
@@ -400,6 +401,159 @@ def noisy_frame(r, m, seed, sigma, scale=LLR_SCALE):
     return message, bpsk_frame(encode(r, m, message), sigma, scale, rng)
 
 
+# PORT AND REGISTER RULES OF EACH REVISION
+
+REVISIONS = ("A", "B")
+SKID_DEPTH = 8
+
+STATUS_BUSY = 1 << 0
+STATUS_DONE = 1 << 1
+STATUS_ERROR = 1 << 2
+STATUS_CORE_RESET = 1 << 3
+STATUS_TIE = 1 << 4
+
+
+class PortRules:
+    def __init__(self, revision):
+        if revision not in REVISIONS:
+            raise ValueError("revision %r is not one of %s" % (revision, ", ".join(REVISIONS)))
+        self.revision = revision
+        self.ready_free_entries = 2 if revision == "A" else 4
+        self.take_on_previous_ready = revision == "B"
+        self.has_tie = revision == "B"
+
+    def describe(self):
+        take = "the cycle before" if self.take_on_previous_ready else "the same cycle"
+        stop = ", never 1 in two cycles in a row while RUN is 0" if self.take_on_previous_ready else ""
+        tie = "STATUS bit 4 is TIE" if self.has_tie else "STATUS bit 4 reads 0"
+        return ("revision %s: llr_ready needs %d free skid entries%s, a beat is taken on the ready "
+                "of %s, %s" % (self.revision, self.ready_free_entries, stop, take, tie))
+
+
+class SkidPort:
+    """LLR port and skid buffer on clk. A beat is counted in the cycle after the edge that takes
+    it, and llr_ready is loaded from that count."""
+
+    def __init__(self, revision, frame_length):
+        self.rules = PortRules(revision)
+        self.frame_length = frame_length
+        self.ready = False
+        self.ready_before = False       # ready of the previous cycle
+        self.ready_by_run = False       # RUN was 1 when ready was loaded
+        self.counted = False            # a beat was taken at the last edge
+        self.counted_by_run = False     # and ready in its cycle was loaded with RUN at 1
+        self.occupancy = 0              # counted entries, parked beat included
+        self.frame_entries = 0          # counted entries that belong to a frame
+        self.parked = False
+        self.position = 0               # beats of the current frame counted so far
+        self.entries = []               # beats held, oldest first
+        self.written = []               # beats written to the frame buffers, in order
+        self.overflow = False
+
+    @property
+    def grant(self):
+        return self.ready_before if self.rules.take_on_previous_ready else self.ready
+
+    @property
+    def busy(self):
+        return self.position != 0 or self.frame_entries != 0
+
+    def step(self, valid, beat, run, drain=True):
+        """Run one cycle and return whether the beat offered in it is taken at its end."""
+        taken = valid and self.grant
+        last = self.frame_length - 1
+
+        # Beat accounting
+        promote = self.parked and (run or (self.counted and self.counted_by_run))
+        start = 1 if promote else self.position
+        in_frame = self.counted and (self.counted_by_run or run or start != 0)
+        parks = self.counted and not in_frame
+        position = start
+        if in_frame:
+            position = 0 if start == last else start + 1
+
+        pop = self.frame_entries != 0 and drain
+        occupancy = self.occupancy + int(self.counted) - int(pop)
+        frame_entries = self.frame_entries + int(promote) + int(in_frame) - int(pop)
+
+        # Ready for the next cycle. In revision B a stopped frame is taken at one beat every other
+        # cycle, so no more than one beat follows it.
+        in_progress = position != 0 and not (self.rules.take_on_previous_ready and self.ready)
+        ready = (SKID_DEPTH - occupancy >= self.rules.ready_free_entries) and (run or in_progress)
+
+        # Entries at the edge
+        if pop:
+            self.written.append(self.entries.pop(0))
+        if self.grant and len(self.entries) >= SKID_DEPTH:
+            self.overflow = True
+        if taken:
+            self.entries.append(beat)
+
+        self.counted_by_run = self.ready_by_run
+        self.ready_by_run = run
+        self.counted = taken
+        self.ready_before = self.ready
+        self.ready = ready
+        self.occupancy = occupancy
+        self.frame_entries = frame_entries
+        self.parked = (self.parked and not promote) or parks
+        self.position = position
+        return taken
+
+
+class StatusRegister:
+    """STATUS on hclk with its sticky bits, one cycle per step."""
+
+    def __init__(self, revision):
+        self.rules = PortRules(revision)
+        self.sticky_mask = STATUS_DONE | STATUS_ERROR | STATUS_CORE_RESET
+        if self.rules.has_tie:
+            self.sticky_mask |= STATUS_TIE
+        self.fabric_reset()
+
+    def fabric_reset(self):
+        self.sticky = 0
+        self.held_tie = False
+
+    def done_strobe(self, tie):
+        """The core's done strobe takes the tie flag of the codeword with its metric."""
+        self.held_tie = tie
+
+    def value(self, sticky, busy):
+        return sticky | (STATUS_BUSY if busy else 0)
+
+    def step(self, write=None, read=False, done_event=False, error_event=False,
+             core_in_reset=False, busy=False):
+        """Run one cycle and return the read data, or None without a read.
+
+        write is the data of a STATUS write in its data phase, and read a STATUS read in its
+        address phase.
+        """
+        events = 0
+        if done_event:
+            events |= STATUS_DONE
+            if self.rules.has_tie and self.held_tie:
+                events |= STATUS_TIE
+        if error_event:
+            events |= STATUS_ERROR
+        if core_in_reset:
+            events |= STATUS_CORE_RESET
+
+        clear = (write or 0) & self.sticky_mask
+        sticky = (self.sticky & ~clear) | events
+
+        data = None
+        if read:
+            data = self.value(sticky if write is not None else self.sticky, busy)
+        self.sticky = sticky
+        return data
+
+    def irq(self, done_enable, error_enable, core_reset_enable):
+        return bool((self.sticky & STATUS_DONE and done_enable)
+                    or (self.sticky & STATUS_ERROR and error_enable)
+                    or (self.sticky & STATUS_CORE_RESET and core_reset_enable))
+
+
 # SCHEDULE MODEL
 
 def bitrev(value, width):
@@ -749,4 +903,9 @@ def print_cycle_table(out=sys.stdout):
 
 
 if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--revision", choices=REVISIONS, help="print the port and register rules")
+    args = parser.parse_args()
+    if args.revision:
+        print(PortRules(args.revision).describe())
     print_cycle_table()

@@ -252,6 +252,194 @@ def vector_files_match_model():
             expect_equal(expected, words, "RM(%d,%d) record of %s" % (r, m, name))
 
 
+# PORT AND REGISTER RULES OF EACH REVISION
+
+class Source:
+    """Numbered beats on the LLR port. A registered source drives valid from its copy of
+    llr_ready and counts a beat as sent when it drove valid."""
+
+    def __init__(self, registered=False):
+        self.registered = registered
+        self.next_beat = 0
+        self.ready_copy = False
+        self.sent = []
+
+    def cycle(self, port, offer, run, drain=True):
+        valid = offer and (self.ready_copy or not self.registered)
+        ready = port.ready
+        taken = port.step(valid, self.next_beat, run, drain)
+        if (valid if self.registered else taken):
+            self.sent.append(self.next_beat)
+            self.next_beat += 1
+        self.ready_copy = ready
+        return taken
+
+
+def kept_beats(port):
+    return port.written + port.entries
+
+
+@check
+def port_rules_of_each_revision():
+    expect_equal(model.PortRules("A").ready_free_entries, 2, "revision A free entries")
+    expect_equal(model.PortRules("B").ready_free_entries, 4, "revision B free entries")
+    expect_equal(model.PortRules("A").take_on_previous_ready, False, "revision A take")
+    expect_equal(model.PortRules("B").take_on_previous_ready, True, "revision B take")
+    try:
+        model.PortRules("C")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("revision C was accepted")
+
+
+@check
+def skid_keeps_every_beat():
+    cases = [("A", False), ("B", False), ("B", True)]
+    for revision, registered in cases:
+        for seed in range(20):
+            rng = random.Random(seed)
+            port = model.SkidPort(revision, 16)
+            source = Source(registered)
+            most = 0
+            for _ in range(1500):
+                source.cycle(port, rng.random() < 0.8, True, rng.random() < 0.4)
+                most = max(most, len(port.entries))
+            what = "revision %s, seed %d, %s source" % (revision, seed,
+                                                        "registered" if registered else "plain")
+            expect_equal(port.overflow, False, "overflow, " + what)
+            expect_equal(kept_beats(port), source.sent, "beats kept, " + what)
+            if most > model.SKID_DEPTH - (1 if revision == "B" else 0):
+                raise AssertionError("%d entries held, %s" % (most, what))
+
+
+@check
+def ready_falls_with_free_entries():
+    # The buffer is never drained, so ready falls once the count reaches the threshold.
+    for revision, held in [("A", 8), ("B", 7)]:
+        port = model.SkidPort(revision, 16)
+        source = Source(revision == "B")
+        ready_trace = []
+        for _ in range(40):
+            source.cycle(port, True, True, drain=False)
+            ready_trace.append(port.ready)
+        expect_equal(len(port.entries), held, "entries held at a stall, revision %s" % revision)
+        expect_equal(ready_trace[-20:], [False] * 20, "ready at a stall, revision %s" % revision)
+        expect_equal(port.overflow, False, "overflow at a stall, revision %s" % revision)
+
+
+@check
+def registered_source_needs_revision_b():
+    # R7: on registered ready, the same-cycle take of revision A drops the beats sent as ready falls.
+    for revision, loses in [("A", True), ("B", False)]:
+        rng = random.Random(3)
+        port = model.SkidPort(revision, 16)
+        source = Source(registered=True)
+        for _ in range(600):
+            source.cycle(port, True, True, rng.random() < 0.3)
+        lost = kept_beats(port) != source.sent
+        expect_equal(lost, loses, "beats lost with a registered source, revision %s" % revision)
+
+
+def stop_and_restart(revision, stop_cycle, length=16):
+    """Offer beats every cycle, drop RUN at stop_cycle, raise it 60 cycles later and send
+    beats up to two whole frames more."""
+    port = model.SkidPort(revision, length)
+    source = Source(revision == "B")
+    ready_trace = []
+    for cycle in range(stop_cycle + 60):
+        source.cycle(port, True, cycle < stop_cycle)
+        ready_trace.append(port.ready)
+    stopped = (port.parked, port.busy, len(port.written), list(source.sent), ready_trace)
+    total = (len(source.sent) // length + 2) * length
+    for _ in range(4 * length + 40):
+        source.cycle(port, len(source.sent) < total, True)
+    return stopped, port, source
+
+
+@check
+def stop_completes_the_frame():
+    length = 16
+    for revision in model.REVISIONS:
+        for stop_cycle in range(4, 4 + 2 * length):
+            (parked, busy, written, sent, ready_trace), port, source = \
+                stop_and_restart(revision, stop_cycle, length)
+            what = "revision %s, RUN falls in cycle %d" % (revision, stop_cycle)
+            whole, extra = divmod(len(sent), length)
+            if extra > 1:
+                raise AssertionError("%d beats after the last frame, %s" % (extra, what))
+            expect_equal(parked, extra == 1, "parked beat, " + what)
+            expect_equal(busy, False, "busy after the stop, " + what)
+            expect_equal(written, whole * length, "frames written, " + what)
+            if revision == "B":
+                stopped = ready_trace[stop_cycle - 1:]
+                if any(a and b for a, b in zip(stopped, stopped[1:])):
+                    raise AssertionError("ready in two cycles in a row with RUN at 0, " + what)
+            expect_equal(port.written, source.sent, "frames after the restart, " + what)
+            expect_equal(port.busy or port.parked, False, "busy after the restart, " + what)
+            expect_equal(port.overflow, False, "overflow, " + what)
+
+
+@check
+def status_tie_of_revision_b():
+    status = model.StatusRegister("B")
+    expect_equal(status.step(read=True), 0, "STATUS after the fabric reset")
+
+    status.done_strobe(True)
+    expect_equal(status.step(read=True, done_event=True), 0, "read with the event")
+    expect_equal(status.step(read=True), model.STATUS_DONE | model.STATUS_TIE, "TIE set")
+
+    expect_equal(status.step(write=model.STATUS_TIE, read=True), model.STATUS_DONE,
+                 "read after the write that clears TIE")
+    expect_equal(status.step(write=model.STATUS_TIE | model.STATUS_DONE, done_event=True, read=True),
+                 model.STATUS_DONE | model.STATUS_TIE, "read with a set and a clear")
+    expect_equal(status.step(read=True), model.STATUS_DONE | model.STATUS_TIE,
+                 "set and clear in one cycle")
+
+    status.step(write=model.STATUS_TIE | model.STATUS_DONE)
+    status.done_strobe(False)
+    status.step(done_event=True)
+    expect_equal(status.step(read=True), model.STATUS_DONE, "event without a tie")
+
+    status.done_strobe(True)
+    status.step(done_event=True)
+    status.step(core_in_reset=True)
+    expect_equal(status.step(read=True) & model.STATUS_TIE, model.STATUS_TIE, "TIE over a core reset")
+    expect_equal(status.step(write=model.STATUS_DONE | model.STATUS_CORE_RESET, read=True),
+                 model.STATUS_TIE, "TIE alone")
+    expect_equal(status.irq(True, True, True), False, "TIE drives no irq")
+
+    status.fabric_reset()
+    expect_equal(status.step(read=True), 0, "STATUS after a fabric reset")
+    status.step(done_event=True)
+    expect_equal(status.step(read=True), model.STATUS_DONE, "held flag after a fabric reset")
+
+
+@check
+def status_of_revision_a_has_no_tie():
+    status = model.StatusRegister("A")
+    status.done_strobe(True)
+    status.step(done_event=True)
+    expect_equal(status.step(read=True), model.STATUS_DONE, "revision A after a tie")
+    expect_equal(status.step(write=0x1F, read=True), 0, "revision A read after a clear")
+
+
+@check
+def tie_follows_the_decoded_metrics():
+    status = model.StatusRegister("B")
+    seen = set()
+    for r, m, k, beats, expected in read_records(os.path.join(CASES, "ties.hex")):
+        llr = [(beat >> (8 * q)) & 0xFF for beat in beats for q in range(4)]
+        result = model.decode(r, m, llr)
+        status.done_strobe(result.tie)
+        status.step(done_event=True)
+        expect_equal(bool(status.step(read=True) & model.STATUS_TIE), result.tie,
+                     "TIE of an RM(%d,%d) record" % (r, m))
+        status.step(write=model.STATUS_TIE | model.STATUS_DONE)
+        seen.add(result.tie)
+    expect_equal(seen, {False, True}, "ties.hex holds frames with and without a tie")
+
+
 # RUN
 
 def main():
