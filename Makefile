@@ -238,3 +238,34 @@ signoff: final
 
 clean:
 	rm -rf $(BUILD)
+
+# REVISION B
+# The metal-only revision is the frozen RTL with the patches of eco/ applied in order to a copy,
+# so rtl/ itself never changes. The copy holds rtl/, tb/ and every other top-level path that a
+# patch touches, and it is made again when a patch, the list of patches or a copied file changes.
+REVB_PATCHES ?= eco/llr_ready.patch eco/tie.patch
+REVB_BUILD ?= build/revb
+REVB_SRC := $(REVB_BUILD)/src
+REVB_TOUCHED := $(shell sed -n 's|^+++ b/\([^/]*\).*|\1|p' $(REVB_PATCHES) 2>/dev/null | sort -u)
+REVB_COPY := $(sort rtl tb $(wildcard $(REVB_TOUCHED)))
+REVB_RTL := $(addprefix $(REVB_SRC)/,$(RTL))
+
+.PHONY: revb-rtl revb-synth
+
+revb-rtl: $(REVB_SRC)/patched
+
+$(REVB_SRC)/inputs.sha256: FORCE
+	@$(call stamp,$(REVB_PATCHES) $(shell find $(REVB_COPY) -type f | sort),$(REVB_PATCHES))
+
+$(REVB_SRC)/patched: $(REVB_SRC)/inputs.sha256
+	rm -rf $(addprefix $(REVB_SRC)/,$(sort $(REVB_COPY) $(REVB_TOUCHED))) $@
+	cp -r $(REVB_COPY) $(REVB_SRC)/
+	for patch in $(REVB_PATCHES); do \
+	  echo "apply $$patch"; \
+	  patch -d $(REVB_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch; \
+	done
+	touch $@
+
+# The synthesis rule of the frozen design, run on the patched copy into its own folder.
+revb-synth: $(REVB_SRC)/patched
+	$(MAKE) synth BUILD=$(REVB_BUILD) RTL="$(REVB_RTL)"
