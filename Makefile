@@ -33,7 +33,7 @@ LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 # LAYOUT SCRIPTS
 # A stage's inputs are its script and the settings files that the script sources.
-FLOW_COMMON := $(wildcard scripts/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl)
+FLOW_COMMON := $(wildcard $(PNR_HOOKS)/*.tcl)
 stage_inputs = flow/$(1).tcl $(addprefix flow/,$(shell grep -o 'settings/[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null | sort -u))\
                $(if $(filter final,$(1)),flow/merge_gds.py) $(if $(filter eco,$(1)),flow/eco_nets.py)
 FLOW_ENV = RMDEC_HOOKS=$(PNR_HOOKS) RMDEC_BUILD=$(BUILD) RMDEC_SDC=$(SDC_FUNC) RMDEC_SHIFT_SDC=$(SDC_SHIFT) RMDEC_THREADS=$(THREADS)
@@ -224,6 +224,45 @@ picture: $(BUILD)/final/final.def
 	RMDEC_BUILD=$(BUILD) RMDEC_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	  > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
 	cp $(BUILD)/final/final.png doc/images/rmdec_layout.png
+
+# PARASITICS
+# One extraction of the final layout, written out for each extraction corner.
+SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SPEF_DIR := $(BUILD)/views/spef
+SPEFS := $(foreach corner,$(SPEF_CORNERS),$(SPEF_DIR)/$(corner).spef)
+
+.PHONY: spef timing-reports units-picture
+spef: $(SPEFS)
+
+$(SPEFS) &: $(BUILD)/final/final.def flow/extract.tcl flow/settings/common.tcl flow/settings/route.tcl
+	mkdir -p $(SPEF_DIR)
+	$(FLOW_ENV) $(call PNR,$(SPEF_DIR)/extract.log) flow/extract.tcl > /dev/null || { tail -30 $(SPEF_DIR)/extract.log; exit 1; }
+
+# TIMING REPORTS
+# One timer session for each mode and corner, with that corner's Liberty and SPEF alone.
+REPORTS := $(BUILD)/reports
+TIMING_MODES := func shift
+TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(REPORTS)/$(mode)_$(corner).rpt))
+
+timing-reports: $(REPORTS)/summary.txt
+
+define timing_report
+$(REPORTS)/$(1)_$(2).rpt: $(SPEF_DIR)/$(2).spef scripts/report_timing.tcl flow/settings/common.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	mkdir -p $$(@D)
+	$$(FLOW_ENV) RMDEC_MODE=$(1) RMDEC_CORNER=$(2) RMDEC_SPEF=$$< RMDEC_REPORTS=$$(@D) \
+	  $$(call PNR,$$(@D)/$(1)_$(2).log) scripts/report_timing.tcl > /dev/null || { tail -30 $$(@D)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
+
+$(REPORTS)/summary.txt: $(TIMING_REPORTS)
+	cat $(TIMING_REPORTS:.rpt=.summary) > $@
+
+# UNIT PICTURE
+# The placement coloured by unit, drawn from the final DEF into doc/images.
+units-picture: $(BUILD)/final/final.def
+	$${PYTHON_EXE:-python3} scripts/unit_picture.py --def $< $(foreach lef,$(CELL_LEF) $(SRAM_LEFS),--lef $(lef)) \
+	  --out $(BUILD)/final/units.png > $(BUILD)/final/units.log || { tail -20 $(BUILD)/final/units.log; exit 1; }
+	cp $(BUILD)/final/units.png doc/images/rmdec_units.png
 
 # SIGN-OFF
 # The sign-off command, then our own checks beside it.

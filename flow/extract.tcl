@@ -1,0 +1,47 @@
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/route.tcl
+set_thread_count $thread_count
+
+# READ
+read_db $build_dir/final/final.odb
+
+# EXTRACTION
+# The kit's pattern rules for the extractor hold a single model, the typical wires.
+extract_parasitics -ext_model_file $rcx_rules
+set out_dir $build_dir/views/spef
+file mkdir $out_dir
+set typical $out_dir/typ_1p20V_25C.spef
+write_spef $typical
+
+# SLOW AND FAST WIRES
+# With no corner models in the pattern rules, the slow and fast files are the typical file with
+# scaled units. The factors are the medians, over all table entries, of the kit's maximum and
+# minimum rule sets (libs.tech/librelane/openrcx, made from Magic's extraction rules) against
+# their own nominal set. Those sets are not used as they stand, because their nominal set gives
+# 2.7 times the capacitance of the pattern rules on this layout.
+foreach {corner cap_scale res_scale} {
+  slow_1p08V_125C 1.11 1.17
+  fast_1p32V_m40C 0.89 0.83
+} {
+  set source [open $typical r]
+  set target [open $out_dir/$corner.spef w]
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT ([0-9.]+) (\S+)$} $line -> value unit]} {
+      set line "*C_UNIT [format %.4g [expr {$value * $cap_scale}]] $unit"
+      incr scaled
+    } elseif {[regexp {^\*R_UNIT ([0-9.]+) (\S+)$} $line -> value unit]} {
+      set line "*R_UNIT [format %.4g [expr {$value * $res_scale}]] $unit"
+      incr scaled
+    }
+    puts $target $line
+    if {$line eq "*NAME_MAP"} { break }
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  if {$scaled != 2} {
+    file delete $out_dir/$corner.spef
+    error "extract: $typical has no *C_UNIT and *R_UNIT lines before its name map"
+  }
+}
