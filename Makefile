@@ -308,3 +308,16 @@ $(REVB_SRC)/patched: $(REVB_SRC)/inputs.sha256
 # The synthesis rule of the frozen design, run on the patched copy into its own folder.
 revb-synth: $(REVB_SRC)/patched
 	$(MAKE) synth BUILD=$(REVB_BUILD) RTL="$(REVB_RTL)"
+
+# REVISION B ON SPARES
+# The gate lists of eco/ are mapped onto free spares of revision A's final layout. The plan
+# stops after the incremental global route and reports slack through every spare used.
+REVB_GATES ?= eco/llr_ready.gates eco/tie.gates
+REVB_ENV = $(FLOW_ENV) RMDEC_BASE=$(BUILD) RMDEC_REVB_GATES="$(REVB_GATES)"
+
+.PHONY: revb-plan
+revb-plan: $(BUILD)/final/final.def
+	mkdir -p $(REVB_BUILD)/plan
+	$(REVB_ENV) RMDEC_REVB_OUT=$(REVB_BUILD)/plan RMDEC_REVB_MODE=plan $(call PNR,$(REVB_BUILD)/plan/plan.log) flow/revb_eco.tcl > /dev/null \
+	  || { tail -30 $(REVB_BUILD)/plan/plan.log; exit 1; }
+	cat $(REVB_BUILD)/plan/timing_global_route.txt
