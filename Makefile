@@ -315,9 +315,15 @@ revb-synth: $(REVB_SRC)/patched
 REVB_GATES ?= eco/llr_ready.gates eco/tie.gates
 REVB_ENV = $(FLOW_ENV) RMDEC_BASE=$(BUILD) RMDEC_REVB_GATES="$(REVB_GATES)"
 
-.PHONY: revb-plan
+.PHONY: revb-plan revb-table
 revb-plan: $(BUILD)/final/final.def
 	mkdir -p $(REVB_BUILD)/plan
 	$(REVB_ENV) RMDEC_REVB_OUT=$(REVB_BUILD)/plan RMDEC_REVB_MODE=plan $(call PNR,$(REVB_BUILD)/plan/plan.log) flow/revb_eco.tcl > /dev/null \
 	  || { tail -30 $(REVB_BUILD)/plan/plan.log; exit 1; }
 	cat $(REVB_BUILD)/plan/timing_global_route.txt
+
+# The mapping table of the specification is drawn from the last plan.
+REVB_PLAN_RUN ?= the base layout
+revb-table:
+	python3 scripts/revb_mapping_table.py --mapping $(REVB_BUILD)/plan/mapping.txt --timing $(REVB_BUILD)/plan/timing_global_route.txt \
+	  --run "$(REVB_PLAN_RUN)" --out doc/revb_mapping.rst

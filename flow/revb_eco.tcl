@@ -89,8 +89,8 @@ proc report_change {label} {
     set master [[$inst getMaster] getName]
     set pin [expr {[string match *sdfrbp* $master] ? "Q" : [expr {[string match *xor2* $master] || [string match *mux2* $master] ? "X" : "Y"}]}]
     set sta_pin [get_pins $name/$pin]
-    set setup [sta::format_time [get_property $sta_pin slack_max] 3]
-    set hold [sta::format_time [get_property $sta_pin slack_min] 3]
+    set setup [format %.3f [get_property $sta_pin slack_max]]
+    set hold [format %.3f [get_property $sta_pin slack_min]]
     if {[string match *sdfrbp* $master]} {
       set setup_d [format %.3f [get_property [get_pins $name/D] slack_max]]
       set hold_d [format %.3f [get_property [get_pins $name/D] slack_min]]
