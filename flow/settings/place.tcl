@@ -2,6 +2,16 @@
 set place_density 0.70
 set timing_driven 1
 
+# TIE SHARING
+# The tie pins carry no limits, so Liberty's defaults bind their nets at the
+# slow corner: 8 loads and 300 fF. Two of the 8 are left for pins that a
+# metal-only ECO ties to a tie close by. Eight flop pins of 4.8 fF (RESET_B,
+# the heaviest shared pin), each on a Metal3 branch of its own at 0.183 fF/um,
+# reach 300 fF at 178 um. The reach is held to 100 um (185 fF), since the
+# placement stage still moves flops after the ties are shared.
+set tie_fanout 6
+set tie_reach 100.0
+
 # SPARES
 set spare_cells {
   sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_inv_2
