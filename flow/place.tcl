@@ -96,9 +96,9 @@ foreach macro $macros {
 puts "place: [llength $capture_flops] read data flops put at their SRAM pins, $unbuffered of them unbuffered"
 
 # TIE CELLS
-# Flops with no reset in the RTL keep RESET_B tied high, and the SRAMs' BIST
-# inputs are tied low. Each such pin gets a tie cell of its own beside it, so
-# that no tie net reaches across the moved capture flops or along a macro edge.
+# The ties shared at global placement are held and left whole. The moved
+# capture flops and the SRAMs' BIST inputs keep a tie of their own beside
+# them, so that no tie net reaches across a macro edge.
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 
@@ -116,6 +116,17 @@ detailed_placement
 foreach flop $capture_flops { $flop setPlacementStatus FIRM }
 improve_placement
 foreach flop $capture_flops { $flop setPlacementStatus PLACED }
+
+# TEST NETS
+# Both modes hold scan_en and test_mode by case analysis, so the repair above
+# sees no slew on their trees. The sign-off judges them all the same, and a
+# leaf of scan_en can span the moved capture flops, so they are repaired once
+# with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
 check_placement
 
 # Timing repair after the tree took the buffer off rst_n, whose paths have

@@ -81,7 +81,22 @@ report_tns -min
 write_db $out_dir/global_route.odb
 
 # ANTENNAS
-repair_antennas $diode_cell -ratio_margin $antenna_margin
+# The port nets are held against timing repair since placement; a diode on one
+# does not undo that, so the hold is lifted while the antennas are repaired.
+proc repair_antennas_on_all_nets {} {
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  set repaired [repair_antennas $::diode_cell -ratio_margin $::antenna_margin]
+  foreach net $held { $net setDoNotTouch 1 }
+  return $repaired
+}
+repair_antennas_on_all_nets
 check_antennas
 
 # FILL
@@ -97,10 +112,28 @@ report_turned_pins detailed
 # ANTENNAS ON THE DETAILED ROUTE
 # The finished wires break rules that the global route did not show, so the
 # repair runs again and the router mends the wires that it touched.
-if {[llength [repair_antennas $diode_cell -ratio_margin $antenna_margin]] > 0} {
+if {[llength [repair_antennas_on_all_nets]] > 0} {
   detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration
 }
 check_antennas
+
+# LEFTOVER VIOLATIONS
+# A violation that the router's last iteration leaves is often cleared by
+# another call on the routed database, so it is called up to twice more.
+proc router_violations {file} {
+  if {![file exists $file]} { return 0 }
+  set count 0
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[string match "*violation type:*" $line]} { incr count }
+  }
+  close $handle
+  return $count
+}
+for {set round 0} {$round < 2 && [router_violations $out_dir/drc.rpt] > 0} {incr round} {
+  puts "route: [router_violations $out_dir/drc.rpt] violations left, routing again"
+  detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration
+}
 
 # WRITE
 write_db $out_dir/route.odb
