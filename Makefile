@@ -257,6 +257,64 @@ $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(eval $(call ti
 $(REPORTS)/summary.txt: $(TIMING_REPORTS)
 	cat $(TIMING_REPORTS:.rpt=.summary) > $@
 
+# HAND-OFF VIEWS
+# The abstract, the models, the netlists and the SDC of each mode, from the final database of the
+# revision that BUILD names. Each timing session loads one corner and its SPEF.
+VIEWS := $(BUILD)/views
+VIEWS_LAYOUT := $(BUILD)/final/final.def
+VIEWS_SPEF := $(SPEF_DIR)
+VIEWS_SETTINGS := flow/views_settings.tcl flow/settings/common.tcl
+VIEWS_ENV = $(FLOW_ENV) RMDEC_VIEWS=$(VIEWS) RMDEC_SPEF_DIR=$(VIEWS_SPEF)
+views_session = $(VIEWS_ENV) $(2) $(call PNR,$(1)) $(3) > /dev/null || { tail -30 $(1); exit 1; }
+
+.PHONY: views views-readback test-views-readback clock-tree
+
+views: $(VIEWS)/lef/$(TOP).lef $(VIEWS)/verilog/$(TOP).v $(VIEWS)/verilog/$(TOP)_pg.v \
+       $(foreach corner,$(SPEF_CORNERS),$(VIEWS)/lib/$(TOP)_$(corner).lib $(VIEWS)/lib/$(TOP)_$(corner).ports) \
+       $(foreach mode,$(TIMING_MODES),$(VIEWS)/sdc/$(TOP)_$(mode).sdc)
+
+$(VIEWS)/lef/$(TOP).lef $(VIEWS)/verilog/$(TOP).v $(VIEWS)/verilog/$(TOP)_pg.v &: $(VIEWS_LAYOUT) flow/views_abstract.tcl flow/settings/route.tcl $(VIEWS_SETTINGS)
+	mkdir -p $(VIEWS)/lef
+	$(call views_session,$(VIEWS)/lef/abstract.log,,flow/views_abstract.tcl)
+
+# The models are written from the functional mode without its driving cells.
+$(VIEWS)/lib/$(TOP)_func_undriven.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+
+$(VIEWS)/lib/$(TOP)_%.lib $(VIEWS)/lib/$(TOP)_%.ports: $(VIEWS_LAYOUT) $(VIEWS_SPEF)/%.spef $(VIEWS)/lib/$(TOP)_func_undriven.sdc flow/views_liberty.tcl $(VIEWS_SETTINGS)
+	$(call views_session,$(@D)/$(TOP)_$*.log,RMDEC_CORNER=$* RMDEC_VIEWS_SDC=$(VIEWS)/lib/$(TOP)_func_undriven.sdc,flow/views_liberty.tcl)
+
+$(VIEWS)/sdc/$(TOP)_%.sdc: $(VIEWS_LAYOUT) $(VIEWS_SPEF)/slow_1p08V_125C.spef $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl $(VIEWS_SETTINGS)
+	mkdir -p $(@D)
+	$(call views_session,$(@D)/$(TOP)_$*.log,RMDEC_MODE=$*,flow/views_sdc.tcl)
+
+# READ-BACK
+# Each model with the abstract in a top of one instance, against the block's own flat timing.
+views-readback: $(VIEWS)/readback/compare.txt
+
+$(VIEWS)/readback/$(TOP)_%.ports: $(VIEWS)/lib/$(TOP)_%.lib $(VIEWS)/lib/$(TOP)_%.ports $(VIEWS)/lef/$(TOP).lef \
+                                  tests/views/readback.tcl tests/views/rmdec_top.v tests/views/rmdec_top.sdc $(VIEWS_SETTINGS)
+	mkdir -p $(@D)
+	$(call views_session,$(@D)/$(TOP)_$*.log,RMDEC_CORNER=$*,tests/views/readback.tcl)
+
+$(VIEWS)/readback/compare.txt: $(foreach corner,$(SPEF_CORNERS),$(VIEWS)/readback/$(TOP)_$(corner).ports) tests/views/compare_ports.py
+	python3 tests/views/compare_ports.py --views $(VIEWS) --out $@ $(SPEF_CORNERS)
+
+test-views-readback: $(VIEWS)/readback/compare.txt
+	python3 tests/views/test_compare_ports.py --views $(VIEWS)
+
+# CLOCK TREES
+# Insertion delay and skew of each clock, one table for each mode and corner.
+clock-tree: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(VIEWS)/clock_tree/$(corner)_$(mode).txt))
+
+define clock_tree_table
+$(VIEWS)/clock_tree/$(2)_$(1).txt: $(VIEWS_LAYOUT) $(VIEWS_SPEF)/$(2).spef $(SDC_FUNC) $(SDC_SHIFT) scripts/clock_tree.tcl $(VIEWS_SETTINGS)
+	mkdir -p $$(@D)
+	$$(call views_session,$$(@D)/$(2)_$(1).log,RMDEC_MODE=$(1) RMDEC_CORNER=$(2),scripts/clock_tree.tcl)
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(eval $(call clock_tree_table,$(mode),$(corner)))))
+
 # UNIT PICTURE
 # The placement coloured by unit, drawn from the final DEF into doc/images.
 units-picture: $(BUILD)/final/final.def
