@@ -324,8 +324,9 @@ units-picture: $(BUILD)/final/final.def
 
 # SIGN-OFF
 # The sign-off command, then our own checks beside it.
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) xcheck
 	$(MAKE) check-final
 	$(MAKE) scan-shift
