@@ -521,10 +521,11 @@ Die with its margins               2948.2 x 1973.2 um, 5.817 mm\ :sup:`2`
 - The spare sets are set by the 100 um reach, not by the 2% minimum: sets are
   added where the row point farthest from any set lies, weighted towards the
   ingest, the pruner and the register block, until every row point is within
-  90 um (10 um of margin). On the floorplan of run 06 that takes 341 sets,
-  57,540 um\ :sup:`2` or 2.7% of the cells, so the measured starting
-  utilization is 62.3%. After legalization the farthest row point lies
-  96.2 um from the middle of its nearest set.
+  90 um (10 um of margin). On run 10's floorplan, the revision A base, that
+  takes 341 sets of 58,984 um\ :sup:`2` with the extra cells that revision B
+  needs (see Revision B), 2.66% of the 2,214,352 um\ :sup:`2` of placed
+  logic, and the measured starting utilization is 62.3%. After legalization
+  the farthest row point lies 96.5 um from the middle of its nearest set.
 
 RTL freeze
 ~~~~~~~~~~
@@ -544,11 +545,93 @@ run side by side for over 50 um.
 Revision B
 ----------
 
-Revision B is a metal-only change on spare cells.
+Revision B is a metal-only change on spare cells of revision A's final
+layout. Its behaviour at the ports is in the interface specification
+(Revision B). In short:
 
-1. ``llr_ready`` falls when fewer than 4 skid entries are free, and a beat is
-   taken when ``llr_valid`` is 1 and ``llr_ready`` was 1 in the cycle before
-   (the demapper acts on a registered copy of ready).
-2. A sticky write-one-to-clear STATUS bit TIE is set when slot 1 is valid and
-   the final metrics of slots 0 and 1 are equal, taken by the done strobe and
-   carried with the done event.
+1. A beat is taken when ``llr_valid`` is 1 and ``llr_ready`` was 1 in the
+   cycle before, ready falls when fewer than 4 skid entries are free, and
+   while RUN is 0 ready is never 1 in two cycles in a row.
+2. A sticky write-one-to-clear STATUS bit TIE (bit 4) is set by the done event
+   of a codeword whose final metrics of slots 0 and 1 are equal while slot 1
+   is valid. The core takes the flag with the done strobe and holds it until
+   the next one, as it holds METRIC.
+
+The RTL changes are the patches in ``eco/`` (``llr_ready.patch``,
+``tie.patch``, and the bench's ``llr_ready_tb.patch`` and ``tie_tb.patch``),
+which make applies to a copy under ``build/revb``. The LLR patch builds alone,
+since TIE awaits the customer's approval.
+
+Logic that changes
+~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL, compared with revision A register by register,
+gives three new registers and three whose next state changes. Everything else
+is equal.
+
+==========================  =====================  =====  ============================
+Register                    Change                 Clock  Reset
+==========================  =====================  =====  ============================
+``u_ingest.ready_prev_q``   new: ``ready_q`` one   clk    core reset
+                            cycle later
+``u_ingest.ready_q``        threshold 4 free, and  clk    core reset
+                            the stop tail
+``u_ingest.beat_q``,        take on                clk    core reset; the entries have
+skid clock-gate enables     ``ready_prev_q``              none
+``u_cdc.tie_hold``          new: the tie flag,     clk    fabric reset in the core
+                            loaded by              (un-   (as ``metric_hold``)
+                            ``cw_done_d``          gated)
+``u_ahb_regs.tie_q``        new: STATUS bit 4      hclk   ``hresetn``
+``u_ahb_regs.hrdata_q[4]``  reads TIE for STATUS   hclk   ``hresetn``
+==========================  =====================  =====  ============================
+
+The change reads these revision A registers and ports, and nothing else:
+
+- LLR port: ``u_ingest.occupancy[3:0]`` (their D inputs, the next
+  occupancy), ``u_ingest.ready_q`` (its output and its old D input),
+  ``u_cdc.u_run_sync.q`` (RUN in the core), and the loads of ``ready_q``
+  in the ingest other than the ``llr_ready`` port and the scan chain: the
+  input of ``beat_q`` and the skid entries' enable decode.
+- TIE: ``u_pruner.metric[0..33]`` (slots 0 and 1), ``u_pruner.slot_valid[1]``,
+  ``u_cdc.cw_done_d``, ``u_cdc.u_done_sync.q``, ``u_cdc.done_prev``,
+  ``u_cdc.settle[2:0]``, ``u_ahb_regs.write_pending_q``,
+  ``u_ahb_regs.write_reg_q[2:0]`` and the D input of ``hrdata_q[4]``, and the
+  ports ``haddr[11:2]``, ``hwrite``, ``hsel``, ``hready``, ``htrans[1]`` and
+  ``hwdata[4]`` (unread in revision A).
+
+Gates on spares
+~~~~~~~~~~~~~~~
+
+Each change is written as a list of spare gates in the names of these
+registers and ports (``eco/llr_ready.gates``, ``eco/tie.gates``): 8 cells for
+the LLR port and 67 for TIE, among them 3 spare flops. The nets of revision A
+are found from the register and port names at the time of the ECO, never by
+a generated net name. ``flow/revb_map.py`` places each gate on the nearest
+free spare that can serve it: the cell of that function, or a nand2, nor2 or
+xor2 with one input on its set's tie as an inverter, or an a21oi as a nor2.
+Gates go near the mean of their inputs and loads, in two passes. A spare flop
+keeps its clock and scan connections, takes the reset from the nearest flop
+on the same reset tree, and is chosen on the clock the gate needs:
+``ready_prev_q`` and ``tie_hold`` on ungated clk leaves by their loads,
+``tie_q`` on an hclk leaf by the register block.
+
+Revision A's spare mix was changed for this before the base was frozen. The
+17-bit equality needs 17 xor2 among the pruner's metric registers, which lie
+over about 230 x 400 um and held 13 sets, so each set in the pruner's box has
+two more xor2. The STATUS read decode takes 14 AHB inputs and needs 14 nor2
+and 9 nand2 by the register block, where 6 sets held 12 of each, so each set
+in the register block's box has two more nand2, two more nor2 and an
+inverter. The spares then take 2.66% of the cells in run 10 (2.58% on run
+08's floorplan), and every row point stays within 100 um of a set.
+
+``make revb-plan`` makes the edits on the final database, routes the touched
+nets globally and reports the slack through every spare used, setup at the
+slow corner and hold at the fast corner, from global-route parasitics. The
+table below is the plan on run 10's layout, the revision A base. No new
+path is short enough to need hold margin from spares: the two new
+flop-to-flop paths (``ready_q`` to ``ready_prev_q`` through the existing
+repeaters, and ``tie_hold``'s own feedback through its mux) keep at least
+0.19 ns at the fast corner. The worst setup slack, 1.84 ns, is on the STATUS
+read, from the AHB address inputs at 5.0 ns to ``hrdata_q[4]``.
+
+.. include:: revb_mapping.rst
