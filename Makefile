@@ -386,3 +386,18 @@ REVB_PLAN_RUN ?= the base layout
 revb-table:
 	python3 scripts/revb_mapping_table.py --mapping $(REVB_BUILD)/plan/mapping.txt --timing $(REVB_BUILD)/plan/timing_global_route.txt \
 	  --run "$(REVB_PLAN_RUN)" --out doc/revb_mapping.rst
+
+# BASE-LAYER XOR
+# Revision B's merged GDS against revision A's on every layer outside the routing, and the
+# check's own test on doctored copies of a piece of revision A.
+.PHONY: xor test-xor
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+REVB_GDS ?= $(REVB_BUILD)/eco/revb.gds
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.def ;
+
+xor: $(BUILD)/final/final.gds
+	$(KLAYOUT_PYTHON) scripts/xor_base_layers.py --a $< --b $(REVB_GDS) --top $(TOP) --report $(REVB_BUILD)/eco/xor.rpt
+
+test-xor: $(BUILD)/final/final.gds
+	$(KLAYOUT_PYTHON) tests/xor/test_xor_base_layers.py --gds $< --out $(BUILD)/xor_test
