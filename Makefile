@@ -381,6 +381,20 @@ revb-plan: $(BUILD)/final/final.def
 	  || { tail -30 $(REVB_BUILD)/plan/plan.log; exit 1; }
 	cat $(REVB_BUILD)/plan/timing_global_route.txt
 
+# The ECO itself: the same edits, then the detailed route of the touched nets, with the
+# DEF, netlist and merged GDS of revision B.
+.PHONY: revb-eco
+revb-eco: $(REVB_BUILD)/eco/revb.def
+
+$(REVB_BUILD)/eco/inputs.sha256: $(BUILD)/final/final.def FORCE
+	@$(call stamp,$(BUILD)/final/final.def $(BUILD)/final/final.odb $(REVB_GATES) flow/revb_eco.tcl flow/revb_map.py flow/merge_gds.py flow/settings/common.tcl flow/settings/route.tcl $(SDC_FUNC),$(PNR_VERSION))
+
+$(REVB_BUILD)/eco/revb.def: $(REVB_BUILD)/eco/inputs.sha256
+	$(REVB_ENV) RMDEC_REVB_OUT=$(@D) RMDEC_REVB_MODE=route $(call PNR,$(@D)/eco.log) flow/revb_eco.tcl > /dev/null \
+	  || { tail -30 $(@D)/eco.log; exit 1; }
+
+$(REVB_BUILD)/eco/revb.gds: $(REVB_BUILD)/eco/revb.def ;
+
 # The mapping table of the specification is drawn from the last plan.
 REVB_PLAN_RUN ?= the base layout
 revb-table:
@@ -396,8 +410,8 @@ REVB_GDS ?= $(REVB_BUILD)/eco/revb.gds
 
 $(BUILD)/final/final.gds: $(BUILD)/final/final.def ;
 
-xor: $(BUILD)/final/final.gds
+xor: $(BUILD)/final/final.gds $(REVB_GDS)
 	$(KLAYOUT_PYTHON) scripts/xor_base_layers.py --a $< --b $(REVB_GDS) --top $(TOP) --report $(REVB_BUILD)/eco/xor.rpt
 
-test-xor: $(BUILD)/final/final.gds
+test-xor: $(BUILD)/final/final.gds $(REVB_GDS)
 	$(KLAYOUT_PYTHON) tests/xor/test_xor_base_layers.py --gds $< --out $(BUILD)/xor_test

@@ -122,4 +122,15 @@ report_change routed
 # WRITE
 write_db $out_dir/revb.odb
 write_def $out_dir/revb.def
-write_verilog $out_dir/revb.v
+write_verilog -remove_cells $fill_cells $out_dir/revb.v
+
+# GDS
+# Streamed as revision A's: the kit's layer map, its drawn cells and SRAMs.
+set kit_gds [list $kit_root/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+foreach master $sram_masters { lappend kit_gds $kit_root/sg13g2_sram/gds/$master.gds }
+set ::env(MERGE_DEF) $out_dir/revb.def
+set ::env(MERGE_GDS) $out_dir/revb.gds
+set ::env(MERGE_MAP) $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+set ::env(MERGE_LEFS) [concat [list $tech_lef $cell_lef] $sram_lefs]
+set ::env(MERGE_CELL_GDS) $kit_gds
+puts [exec $python [file dirname [info script]]/merge_gds.py 2>@1]
