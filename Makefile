@@ -415,3 +415,11 @@ xor: $(BUILD)/final/final.gds $(REVB_GDS)
 
 test-xor: $(BUILD)/final/final.gds $(REVB_GDS)
 	$(KLAYOUT_PYTHON) tests/xor/test_xor_base_layers.py --gds $< --out $(BUILD)/xor_test
+
+# SPARES USED AND LEFT
+# Read from both layouts; a copy of the list stands beside its generator.
+.PHONY: spares-report
+spares-report: $(REVB_BUILD)/eco/revb.def
+	python3 scripts/spares_report.py --base $(BUILD)/final/final.def --revb $< --mapping $(REVB_BUILD)/eco/mapping.txt \
+	  --out $(REVB_BUILD)/eco/spares.txt
+	cp $(REVB_BUILD)/eco/spares.txt scripts/spares_revb.txt
