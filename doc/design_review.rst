@@ -82,9 +82,11 @@ specification, and the test or run that covers it. No requirement was eased.
        frame decodes wrongly.
      - Revision B takes a beat when ``llr_valid`` is 1 and ``llr_ready`` was 1
        in the cycle before (see S1 for the exact rule).
-     - Revision B bench with a demapper on registered ready and a stalled
-       decoder (not built yet). The revision A bench asserts that no beat is
-       taken with ready at 0.
+     - Revision B bench runs ``revb_stall`` (a demapper on the previous
+       cycle's ready, random and long decoder stalls) and ``revb_stop``. They
+       pass on the patched RTL in Verilator; the sign-off's bench check of
+       revision B has not run yet. The revision A bench asserts that no beat
+       is taken with ready at 0.
    * - R8
      - medium
      - Revision B sampled the metrics of slots 0 and 1 at message output. A
@@ -93,8 +95,10 @@ specification, and the test or run that covers it. No requirement was eased.
      - Done is raised when the last prune writes its survivors. The metrics of
        slots 0 and 1 stay until the next first prune, and the tie flag is taken
        by the done strobe.
-     - Revision B bench with a long ``msg_ready`` stall, with and without a
-       tie (not built yet).
+     - Revision B bench run ``revb_tie_stall``: a ``msg_ready`` stall of over
+       5,000 cycles with and without ties, TIE and METRIC checked against
+       each done event's codeword. It passes on the patched RTL in Verilator;
+       the sign-off's bench check of revision B has not run yet.
    * - R9
      - medium
      - A write-one-to-clear of STATUS followed at once by a read returns
@@ -149,8 +153,9 @@ specification, and the test or run that covers it. No requirement was eased.
        again one cycle later when the demapper's copy of ready is 1.
      - Revision B replaces the rule: a beat is taken only when ``llr_valid`` is
        1 and ``llr_ready`` was 1 in the cycle before.
-     - Revision B bench at the first beat of a run and after every stall (not
-       built yet).
+     - Revision B bench run ``revb_s1``: beat 0 held on the port when ready
+       rises, and stalled frames with both source styles. It passes on the
+       patched RTL in Verilator and fails on revision A's RTL.
    * - S2
      - high
      - A stalled message port lets the next codeword's first prune overwrite
@@ -175,8 +180,10 @@ specification, and the test or run that covers it. No requirement was eased.
        another frame and keep BUSY high.
      - Built into revision A: a beat taken after a stopped frame's last beat
        stays in the skid buffer as beat 0 of the next run, starts no frame and
-       does not hold BUSY.
-     - Bench run ``stop_restart``.
+       does not hold BUSY. In revision B a ready that stayed 1 would let two
+       beats follow, so while RUN is 0 ready is never 1 in two cycles in a
+       row, and one beat follows as before.
+     - Bench run ``stop_restart``; revision B bench run ``revb_stop``.
    * - S5
      - medium
      - Resetting one domain alone changes one side of the done toggle, so the

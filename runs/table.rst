@@ -24,6 +24,8 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
      flow (fill tied)
 08   whole sign-off after the     sign-off    +0.75    0.00   +0.06       0       0 (sign-off DRC: 0)    2.47
      Metal1 ECO stage
+09   shared tie cells (trial,     GDS         +0.68    0.00   +0.04       0       1                      2.37
+     run 08's spare sets)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
