@@ -341,7 +341,7 @@ clean:
 # The metal-only revision is the frozen RTL with the patches of eco/ applied in order to a copy,
 # so rtl/ itself never changes. The copy holds rtl/, tb/ and every other top-level path that a
 # patch touches, and it is made again when a patch, the list of patches or a copied file changes.
-REVB_PATCHES ?= eco/llr_ready.patch eco/tie.patch
+REVB_PATCHES ?= eco/llr_ready.patch eco/tie.patch eco/llr_ready_tb.patch eco/tie_tb.patch
 REVB_BUILD ?= build/revb
 REVB_SRC := $(REVB_BUILD)/src
 REVB_TOUCHED := $(shell sed -n 's|^+++ b/\([^/]*\).*|\1|p' $(REVB_PATCHES) 2>/dev/null | sort -u)

@@ -1,7 +1,7 @@
 Revision B patches
 ==================
 
-Revision B is the frozen RTL with two patches, applied in this order.
+Revision B is the frozen RTL with two patches, applied in this order, each with a patch of the bench (``llr_ready_tb.patch``, ``tie_tb.patch``) applied after them.
 ``llr_ready.patch`` changes only ``rmdec_ingest``: a beat is taken on the
 ``llr_ready`` of the cycle before (register ``ready_prev_q``), ready falls when
 fewer than 4 skid entries are free, and while RUN is 0 ready is never 1 in two
@@ -19,4 +19,4 @@ The RTL in ``rtl/`` is never patched in place. ``make revb-rtl`` copies
 ``make revb-synth`` runs the synthesis of the frozen design on that copy into
 ``build/revb/synth``. Both are redone when a patch or a copied file changes. The
 LLR change alone is built with
-``make revb-synth REVB_PATCHES=eco/llr_ready.patch REVB_BUILD=build/revb_llr``.
+``make revb-synth REVB_PATCHES="eco/llr_ready.patch eco/llr_ready_tb.patch" REVB_BUILD=build/revb_llr``.
