@@ -217,6 +217,11 @@ check:
 	$(MAKE) check-floorplan
 	$(MAKE) test-floorplan-check
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final/final.v
+	$(MAKE) revb-rtl
+	signoff run signoff/rmdec_revb.toml --only lock,design,bench --out build/signoff/ci_revb_function
+	$(MAKE) revb-eco
+	$(MAKE) xor
+	$(MAKE) test-xor
 
 # PICTURE
 # The layout picture in doc/images is drawn from the final DEF by this target.

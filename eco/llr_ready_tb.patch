@@ -433,7 +433,7 @@
    // TEST: VECTOR FILES
    task automatic test_file(string path);
      int first;
-@@ -1860,6 +2200,30 @@
+@@ -1860,6 +2200,44 @@
      end
    end
  
@@ -461,15 +461,30 @@
 +    end
 +  end
 +
++  // The port runs of revision B in one, since the sign-off takes at most 12 runs. Each
++  // starts from its own power-on, so the bench's count of codewords starts again too.
++  initial begin : run_revb_port
++    @(test_start);
++    if (test_name == "revb_port") begin
++      test_revb_s1();
++      after_fabric_reset();
++      test_revb_stall();
++      after_fabric_reset();
++      test_revb_stop();
++      -> test_end;
++    end
++  end
++
    initial begin : run_vector_file
      @(test_start);
      if (test_name == "list_gain" || test_name == "ties") begin
-@@ -1928,7 +2292,7 @@
+@@ -1928,7 +2306,8 @@
      join_none
  
      if (!(test_name inside {"workload", "codes", "backpressure", "regs", "core_reset", "fabric_reset", "both_resets",
 -                            "stop_restart", "list_gain", "ties"})) begin
-+                            "stop_restart", "list_gain", "ties", "revb_s1", "revb_stall", "revb_stop"})) begin
++                            "stop_restart", "list_gain", "ties", "revb_s1", "revb_stall", "revb_stop",
++                            "revb_port"})) begin
        fail($sformatf("no test named %s", test_name));
      end else begin
        -> test_start;

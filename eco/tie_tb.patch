@@ -539,16 +539,35 @@
 +    end
 +  end
 +
+   // The port runs of revision B in one, since the sign-off takes at most 12 runs. Each
+   // starts from its own power-on, so the bench's count of codewords starts again too.
+   initial begin : run_revb_port
+@@ -2238,6 +2725,19 @@
+     end
+   end
+ 
++  // The TIE runs of revision B in one, for the same reason.
++  initial begin : run_revb_status
++    @(test_start);
++    if (test_name == "revb_status") begin
++      test_revb_tie();
++      after_fabric_reset();
++      test_revb_tie_resets();
++      after_fabric_reset();
++      test_revb_tie_stall();
++      -> test_end;
++    end
++  end
++
    initial begin : run_vector_file
      @(test_start);
      if (test_name == "list_gain" || test_name == "ties") begin
-@@ -2292,7 +2779,8 @@
-     join_none
+@@ -2307,7 +2807,7 @@
  
      if (!(test_name inside {"workload", "codes", "backpressure", "regs", "core_reset", "fabric_reset", "both_resets",
--                            "stop_restart", "list_gain", "ties", "revb_s1", "revb_stall", "revb_stop"})) begin
-+                            "stop_restart", "list_gain", "ties", "revb_s1", "revb_stall", "revb_stop",
-+                            "revb_tie", "revb_tie_resets", "revb_tie_stall"})) begin
+                             "stop_restart", "list_gain", "ties", "revb_s1", "revb_stall", "revb_stop",
+-                            "revb_port"})) begin
++                            "revb_tie", "revb_tie_resets", "revb_tie_stall", "revb_port", "revb_status"})) begin
        fail($sformatf("no test named %s", test_name));
      end else begin
        -> test_start;

@@ -144,6 +144,14 @@ what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "the register block has no wait states and always answers OKAY"
 
+# BENCH
+# The sign-off takes at most 12 runs of the bench, so revision A's second draw of both resets
+# runs beside them.
+[[extra_bench]]
+top = "rmdec_tb"
+files = ["build/revb/src/tb/rmdec_tb.sv"]
+plusargs = ["+test=both_resets +seed=2"]
+
 # DECKS
 # The kit's extra rules run on one core and took over two hours on this die (run 05, no marker).
 # A release of a block this size leaves them out, so the working runs do too.
