@@ -485,6 +485,24 @@ edge facing it.
   pins.
 - 40 um halos around every SRAM.
 
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. image:: images/rmdec_units.png
+   :width: 100%
+
+The picture is run 10's placement coloured by unit (``make units-picture``),
+with the SRAMs named. The ingest sits between FB0 and FB1 at the LLR pins,
+the re-encoder between RE0 and RE1 and the message unit between RE1 and S7
+at the message pins, and the register block under the AHB pins, as planned.
+The lanes fill the middle, with the stage-memory crossbar inside them. The
+placer did not keep the leaf engines east of centre: engine 0 lies in the
+north-west, engine 1 in the south-west by S6 and S3, and engine 2 in the
+north-east by S2, with the pruner north of centre between engines 0 and 2.
+The engines read the lanes and write the pruner, whose paths close with
+0.9 ns or more at the slow corner in run 10, so the floorplan was not
+constrained further.
+
 Derivation
 ~~~~~~~~~~
 

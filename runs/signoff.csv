@@ -1,15 +1,15 @@
 name,figure,value
 rmdec,bench_codeword_cycles,2749
-rmdec,cell_area_um2,2.46864e+06
+rmdec,cell_area_um2,2.37834e+06
 rmdec,core_area_um2,5.71101e+06
 rmdec,die_area_um2,5.81719e+06
 rmdec,excepted_endpoints,2220
 rmdec,exceptions,17
-rmdec,hold_slack_ns,0.062719
+rmdec,hold_slack_ns,0.074262
 rmdec,max_delays_ns,8
 rmdec,period_ns,8
-rmdec,power_mw,62.8712
-rmdec,setup_slack_ns,0.749277
+rmdec,power_mw,62.6281
+rmdec,setup_slack_ns,0.81277
 rmdec,synth_cells,118621
 rmdec,timed_endpoints,75774
-rmdec,wire_length_um,8.98132e+06
+rmdec,wire_length_um,9.03365e+06
