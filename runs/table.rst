@@ -26,13 +26,17 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
      Metal1 ECO stage
 09   shared tie cells (trial,     GDS         +0.68    0.00   +0.04       0       1                      2.37
      run 08's spare sets)
+10   revision A base: shared      sign-off    +0.81    0.00   +0.07       0       0 (sign-off DRC: 0)    2.38
+     ties, revision B spares,
+     flow fixes (release PASS)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
 record of its own; its figures are in run 04's record. Run 04's area is the
 placed cell area with spares, clock tree and repair buffers, fill excluded.
 From run 06 on it is the sign-off's cell area of the same layout, which holds
-19,495 tie cells (one for each tied pin). The DRC count is the sign-off
+19,495 tie cells (one for each tied pin) up to run 08 and 6,058 from run 09
+on. The DRC count is the sign-off
 deck's, without the kit's extra rules. Runs 06 and 07
 share one layout: the flow rebuilt after run 06's stopped sign-off run gives
 the same final DEF up to the fill cells' supply connections.
