@@ -29,6 +29,8 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
 10   revision A base: shared      sign-off    +0.81    0.00   +0.07       0       0 (sign-off DRC: 0)    2.38
      ties, revision B spares,
      flow fixes (release PASS)
+11   revision B by ECO on run 10  sign-off    pass     -      pass        0       0                      2.38
+     (electrical, gatesim fail)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no

@@ -62,7 +62,7 @@ not signed off yet; its column gives what was measured.
 | Static IR drop | 3% per rail | 0.055% (0.66 mV, VDD at S7), VSS 0.051% | not run | run 10, sign-off |
 | DRC, LVS | clean, no waiver | 0 DRC markers (main rules), LVS clean | not run | run 10, sign-off |
 | Base layers | XOR empty | - | empty on every base layer present (13 of the 139 that the check compares) | `make xor` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`); SIGNOFF PASS (`--release`, 30 checks) | lock, design and bench checks pass; not signed off | run 10; `signoff/rmdec_revb.toml` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`); SIGNOFF PASS (`--release`, 30 checks) | not signed off: run 11 fails electrical (fanout, port buffers) and gate simulation (TIE does not clear) | run 10; run 11 |
 
 ## Revision B
 
@@ -97,15 +97,20 @@ Closed:
   (`make units-picture`), and the hand-off views of revision A (`make views`:
   LEF, Liberty at three corners, netlists, SDC of each mode, read back in a
   one-instance top) with the clock-tree script (`make clock-tree`).
-- Revision B: patches, bench (all 12 runs pass in the sign-off's bench check
-  of `signoff/rmdec_revb.toml`), the ECO stage (0 router violations, 0
-  antenna violations), the base-layer XOR against revision A (empty), and
-  the list of spares used and left.
+- Revision B, in part: patches, bench (all 12 runs pass on the patched RTL
+  in the sign-off's bench check of `signoff/rmdec_revb.toml`), the ECO stage
+  (0 router violations, 0 antenna violations), the base-layer XOR against
+  revision A (empty), and the list of spares used and left. Its netlist is
+  not yet right (see Open).
 
 Open, or not checked:
 
-- Revision B is not signed off: `signoff run signoff/rmdec_revb.toml` was
-  not run beyond its lock, design and bench checks. Its equivalence proof
+- Revision B is not signed off. Its first sign-off run (run 11,
+  `runs/r11-revision-b-first.rst`) failed electrical (two reset leaves that
+  the spare flops joined reach fanout 9; `hwdata[4]` and `haddr[6]` reach
+  spares with no port buffer) and gate simulation: in the ECO netlist TIE
+  sets but never clears, a fault of the gate list or its mapping whose cause
+  was not found. The patched RTL passes the same runs. Its equivalence proof
   against the patched RTL (our own, exact) is not set up: the spare flops
   carry their spare names, not the RTL's register names. Its views, timing
   and IR reports and `doc/integration.rst`'s revision B part are not written.
