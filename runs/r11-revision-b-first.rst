@@ -39,4 +39,8 @@ Until these are fixed, revision B is not signed off. The run was stopped
 before its last checks, at the end of the session; the checks it had passed
 were lock, design, size, bench, placement, structure, grid, antenna,
 coverage, mutants, crossings, macros, parasitics, slack, corners,
-exceptions, clocks, constrained and sdc.
+exceptions, clocks, constrained, sdc, frozen and power. The frozen check
+compared revision B with run 10's final DEF and passed all 6 items (ports,
+placement, base layers, pins, pin order, outline): the ECO moved, added,
+removed and resized no cell. Equivalence, IR, routing, DRC and LVS had not
+reported when the run was stopped.

@@ -55,7 +55,7 @@ not signed off yet; its column gives what was measured.
 | Core clock, setup | 8.0 ns | +0.813 ns slack (sign-off) | new paths +1.84 ns or more (global-route estimate, `make revb-plan`) | run 10, sign-off; revision B plan |
 | Hold | 50 ps uncertainty | +0.074 ns slack | new paths +0.19 ns or more (estimate) | run 10, sign-off; revision B plan |
 | RM(3,10) codeword | at most 3,000 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check of each configuration |
-| Size | about 105,000 instances | 118,621 synthesized cells; 6,058 tie cells | 75 spares rewired; the stage adds, moves or resizes no cell (the sign-off's frozen check not run) | run 10, sign-off size check; ECO stage |
+| Size | about 105,000 instances | 118,621 synthesized cells; 6,058 tie cells | 75 spares rewired; no cell added, removed, moved or resized (run 11, frozen check) | run 10, sign-off size check; ECO stage |
 | Outline | 1.5:1, 62% start | core 2928.0 x 1950.5 um, 62.3%; die 5,817,190 um2 (goal at most 5,818,000) | same cells and outline | run 10, floorplan check and sign-off goals |
 | Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations, 0 antenna violations | run 10, sign-off routing check; ECO stage log |
 | Spares | 2% of cell area, 100 um reach | 2.66%, 96.5 um | 75 used, 3,442 left | run 10, floorplan check; `make spares-report` |
