@@ -243,7 +243,7 @@ Extra DRC rules
 
 The kit's extra rules were run once on this GDS, in the background, with the
 kit's own DRC script (``run_drc.py``, one process, main and extra rules,
-density left out). It had not finished when this record was written, so
+density left out). It was stopped unfinished after 2.5 hours at the end of the session, so
 there is no result; the next record takes it up. Before it, a sign-off run
 of the DRC check with ``extra_rules = true`` was started beside the record
 run and stopped when the machine ran out of memory (it had taken the record

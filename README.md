@@ -114,7 +114,7 @@ Open, or not checked:
   against the patched RTL (our own, exact) is not set up: the spare flops
   carry their spare names, not the RTL's register names. Its views, timing
   and IR reports and `doc/integration.rst`'s revision B part are not written.
-- The kit's extra DRC rules on run 10's GDS: started on run 10's GDS with the kit's own DRC script (one process, main and extra rules, density left out) and still running at this landing; no result. A sign-off run with the extra rules on the same GDS was stopped for memory after one of its five parts had finished with 0 markers. The extra rules last ran clean on run 04's GDS.
+- The kit's extra DRC rules on run 10's GDS: started on run 10's GDS with the kit's own DRC script (one process, main and extra rules, density left out) and stopped unfinished at the end of this session (it had run 2.5 hours); no result. A sign-off run with the extra rules on the same GDS was stopped for memory after one of its five parts had finished with 0 markers. The extra rules last ran clean on run 04's GDS.
 - The DRC density rules were not run, and the layout has no metal fill.
 - Hold has 74 ps in hand at the fast corner, against the 50 ps uncertainty
   already in the constraints.
