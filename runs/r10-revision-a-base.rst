@@ -14,7 +14,7 @@ test, and the floorplan check and its test. The release run
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the clone could not reach the locked limits, so nothing was compared)
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 3 s
    PASS  bench        15 of 15 items passed, 40 s

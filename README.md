@@ -105,7 +105,8 @@ Closed:
 
 Open, or not checked:
 
-- Revision B is not signed off. Its first sign-off run (run 11,
+- Revision B's two failing checks stand in `signoff/pending` with their
+  figures. Revision B is not signed off. Its first sign-off run (run 11,
   `runs/r11-revision-b-first.rst`) failed electrical (two reset leaves that
   the spare flops joined reach fanout 9; `hwdata[4]` and `haddr[6]` reach
   spares with no port buffer) and gate simulation: in the ECO netlist TIE
