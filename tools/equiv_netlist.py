@@ -40,7 +40,12 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--keep-spares", action="store_true")
+    parser.add_argument("--used", help="mapping of a metal-only change: the spares that its connect lines name stay as logic")
+    parser.add_argument("--registers", help="spare flop and the RTL register that it serves, one a line")
+    parser.add_argument("--names", help="synthesized netlist whose register instance names the spare flops take")
     args = parser.parse_args()
+    if bool(args.registers) != bool(args.names) or (args.registers and not args.used):
+        sys.exit("equiv_netlist: --registers needs --names and --used")
 
     text = open(args.source).read()
     directions = pin_directions(args.lib)
@@ -74,6 +79,44 @@ def main():
         sys.exit(f"{args.source}: the netlist is not one flat module of cell instances")
 
     spares = set() if args.keep_spares else {name for name in instances if SPARE.match(name.lstrip("\\"))}
+
+    # SPARES IN USE
+    # A metal-only change puts some spares to work: they stay, and so do the tie cells of
+    # their sets that now hold one of their inputs.
+    renames = {}
+    if args.used:
+        used = set()
+        for line in open(args.used):
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "connect" and SPARE.match(words[1]):
+                used.add(words[1])
+        missing = sorted(name for name in used if name not in instances)
+        if missing:
+            sys.exit(f"{args.source}: used spares not in the netlist: {' '.join(missing[:5])}")
+        spares -= used
+        tie_driver = {}
+        for name, (cell, pins, _) in instances.items():
+            if name in spares and re.search(r"_(tielo|tiehi)$", name):
+                for pin, net in pins.items():
+                    if net and directions[cell].get(pin) == "output":
+                        tie_driver[net] = name
+        for name in used:
+            for net in instances[name][1].values():
+                if net in tie_driver:
+                    spares.discard(tie_driver[net])
+    if args.registers:
+        synth_names = {}
+        for found in re.finditer(r"^\s*sg13g2_\w+\s+\\(\S+)\s", open(args.names).read(), re.M):
+            synth_names.setdefault(found.group(1).split("$_")[0], "\\" + found.group(1) + " ")
+        for line in open(args.registers):
+            if line.startswith("#") or not line.strip():
+                continue
+            spare, register = line.split()
+            if spare not in instances or spare in spares:
+                sys.exit(f"{args.source}: spare flop {spare} of {register} is not in use")
+            if register not in synth_names:
+                sys.exit(f"{args.names}: no register {register}")
+            renames[spare] = synth_names[register]
 
     # LOADS OF THE SPARES
     drivers = {}
@@ -172,6 +215,7 @@ def main():
 
     # WRITE
     dropped = {instances[name][2] for name in spares}
+    renamed = {instances[name][2]: (name, target) for name, target in renames.items()}
     spare_nets = set()
     for name in spares:
         spare_nets.update(net for net in instances[name][1].values() if net)
@@ -180,6 +224,9 @@ def main():
         for index, statement in enumerate(statements):
             if index in dropped:
                 continue
+            if index in renamed:
+                name, target = renamed[index]
+                statement = re.sub(rf"(\s){re.escape(name)}(\s*\()", lambda m: m.group(1) + target + m.group(2), statement, count=1)
             declared = re.match(r"\s*wire\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*;\s*$", statement)
             if declared and declared.group(1).strip() in unused:
                 continue
@@ -189,7 +236,8 @@ def main():
         out.write(tail.lstrip(" "))
     flops = sum(1 for name in spares if instances[name][0].startswith("sg13g2_sdf"))
     print(f"{args.target}: {len(spares)} spare cells left out ({flops} flops), "
-          f"{len(assigns)} scan data nets joined past them, ports removed: {' '.join(args.remove_port) or 'none'}")
+          f"{len(assigns)} scan data nets joined past them, {len(renames)} spare flops renamed, "
+          f"ports removed: {' '.join(args.remove_port) or 'none'}")
 
 
 main()

@@ -24,6 +24,7 @@ SIMULATE = poppy sim --seed $(1)
 EQUIV_REFERENCE = gatesyn ref --top rmdec --threads $(THREADS) -G LEAF_ENGINES=$(LEAF_ENGINES) --remove-port scan_out
 EQUIV_RTL_JOB := tools/eqcheck.yaml
 EQUIV_LAYOUT_JOB := tools/eqcheck_layout.yaml
+EQUIV_REVB_LAYOUT_JOB := tools/eqcheck_layout_reset.yaml
 EQUIV_PREPARE_SCRIPT := tools/equiv_netlist.py
 EQUIV_PREPARE = python3 $(EQUIV_PREPARE_SCRIPT) --remove-port scan_out
 EQUIV_KEEP_SPARES := --keep-spares
