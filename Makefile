@@ -6,6 +6,7 @@ SHELL := /bin/bash
 TOP := rmdec
 BUILD := build/rmdec
 CONFIG := signoff/rmdec.toml
+CONFIG_REVB := signoff/rmdec_revb.toml
 THREADS ?= 8
 LEAF_ENGINES ?= 3
 CI_MUTANTS ?= ,mutants
@@ -37,6 +38,11 @@ FLOW_COMMON := $(wildcard $(PNR_HOOKS)/*.tcl)
 stage_inputs = flow/$(1).tcl $(addprefix flow/,$(shell grep -o 'settings/[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null | sort -u))\
                $(if $(filter final,$(1)),flow/merge_gds.py) $(if $(filter eco,$(1)),flow/eco_nets.py)
 FLOW_ENV = RMDEC_HOOKS=$(PNR_HOOKS) RMDEC_BUILD=$(BUILD) RMDEC_SDC=$(SDC_FUNC) RMDEC_SHIFT_SDC=$(SDC_SHIFT) RMDEC_THREADS=$(THREADS)
+# The final layout that extraction, reports and views read: revision A's own final stage, or
+# revision B's ECO database when these are built for revision B (see revb-views).
+FINAL_DEF ?= $(BUILD)/final/final.def
+FINAL_DB ?= $(BUILD)/final/final.odb
+VIEWS_ENV_DB = RMDEC_FINAL_DB=$(FINAL_DB)
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
 # Content stamp of a stage: its inputs' hashes and the words given. It is rewritten only when
@@ -139,6 +145,12 @@ check-floorplan: $(BUILD)/place/place.def
 EQUIV_DIR := $(BUILD)/equivalence
 EQUIV_NETLIST ?= $(BUILD)/place/place.v
 EQUIV_SYNTH := $(BUILD)/synth/$(TOP).v
+EQUIV_STAGES ?= $(BUILD)/synth/stages
+# The RTL of the reference; RTL itself stays revision A's, whose stage rules read it.
+EQUIV_RTL ?= $(RTL)
+# A metal-only revision names the spares in use and the registers that its spare flops serve.
+EQUIV_NETLIST_FLAGS ?=
+EQUIV_NETLIST_INPUTS ?=
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -152,22 +164,22 @@ $(BUILD)/place/place.v: $(BUILD)/place/place.def ;
 $(BUILD)/final/final.v: $(BUILD)/final/final.def ;
 
 $(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(EQUIV_SYNTH) FORCE
-	@$(call stamp,$(RTL) $(EQUIV_NETLIST) $(EQUIV_SYNTH) $(EQUIV_RTL_JOB) $(EQUIV_LAYOUT_JOB) $(EQUIV_PREPARE_SCRIPT),$(EQUIV_VERSION) $(SYNTH_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
+	@$(call stamp,$(EQUIV_RTL) $(EQUIV_NETLIST) $(EQUIV_NETLIST_INPUTS) $(EQUIV_SYNTH) $(EQUIV_RTL_JOB) $(EQUIV_LAYOUT_JOB) $(EQUIV_PREPARE_SCRIPT),$(EQUIV_VERSION) $(SYNTH_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	rm -rf $(@D)/layout $(@D)/rtl $@
 	mkdir -p $(@D)/layout/in $(@D)/rtl/in
 
 	$(EQUIV_PREPARE) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) $(EQUIV_KEEP_SPARES) $(EQUIV_SYNTH) $(@D)/rtl/in/synth.v
-	$(EQUIV_PREPARE) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) $(EQUIV_NETLIST) $(@D)/layout/in/net.v
+	$(EQUIV_PREPARE) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) $(EQUIV_NETLIST_FLAGS) $(EQUIV_NETLIST) $(@D)/layout/in/net.v
 	cp $(@D)/rtl/in/synth.v $(@D)/layout/in/synth.v
 	$(call equiv_job,$(EQUIV_LAYOUT_JOB),$(@D)/layout)
 	$(call equiv_run,$(@D)/layout)
 	tail -1 $(@D)/layout/run.log
 
-	$(EQUIV_REFERENCE) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) --findings $(@D)/rtl/in/ref.findings -o $(@D)/rtl/in/ref.v $(RTL) \
+	$(EQUIV_REFERENCE) $(foreach lib,$(LIBS_SLOW),--lib $(lib)) --findings $(@D)/rtl/in/ref.findings -o $(@D)/rtl/in/ref.v $(EQUIV_RTL) \
 	  > $(@D)/rtl/reference.log 2>&1 || { tail -30 $(@D)/rtl/reference.log; exit 1; }
-	cp -r $(BUILD)/synth/stages $(@D)/rtl/in/stages
+	cp -r $(EQUIV_STAGES) $(@D)/rtl/in/stages
 	$(call equiv_job,$(EQUIV_RTL_JOB),$(@D)/rtl)
 	$(call equiv_run,$(@D)/rtl)
 	tail -1 $(@D)/rtl/run.log
@@ -218,8 +230,9 @@ check:
 	$(MAKE) test-floorplan-check
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final/final.v
 	$(MAKE) revb-rtl
-	signoff run signoff/rmdec_revb.toml --only lock,design,bench --out build/signoff/ci_revb_function
+	signoff run $(CONFIG_REVB) --only lock,design,bench,coverage$(CI_MUTANTS) --out build/signoff/ci_revb_function
 	$(MAKE) revb-eco
+	$(MAKE) revb-equivalence
 	$(MAKE) xor
 	$(MAKE) test-xor
 
@@ -239,9 +252,9 @@ SPEFS := $(foreach corner,$(SPEF_CORNERS),$(SPEF_DIR)/$(corner).spef)
 .PHONY: spef timing-reports units-picture
 spef: $(SPEFS)
 
-$(SPEFS) &: $(BUILD)/final/final.def flow/extract.tcl flow/settings/common.tcl flow/settings/route.tcl
+$(SPEFS) &: $(FINAL_DEF) flow/extract.tcl flow/settings/common.tcl flow/settings/route.tcl
 	mkdir -p $(SPEF_DIR)
-	$(FLOW_ENV) $(call PNR,$(SPEF_DIR)/extract.log) flow/extract.tcl > /dev/null || { tail -30 $(SPEF_DIR)/extract.log; exit 1; }
+	$(FLOW_ENV) $(VIEWS_ENV_DB) RMDEC_SPEF_DIR=$(SPEF_DIR) $(call PNR,$(SPEF_DIR)/extract.log) flow/extract.tcl > /dev/null || { tail -30 $(SPEF_DIR)/extract.log; exit 1; }
 
 # TIMING REPORTS
 # One timer session for each mode and corner, with that corner's Liberty and SPEF alone.
@@ -254,7 +267,7 @@ timing-reports: $(REPORTS)/summary.txt
 define timing_report
 $(REPORTS)/$(1)_$(2).rpt: $(SPEF_DIR)/$(2).spef scripts/report_timing.tcl flow/settings/common.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	mkdir -p $$(@D)
-	$$(FLOW_ENV) RMDEC_MODE=$(1) RMDEC_CORNER=$(2) RMDEC_SPEF=$$< RMDEC_REPORTS=$$(@D) \
+	$$(FLOW_ENV) $$(VIEWS_ENV_DB) RMDEC_MODE=$(1) RMDEC_CORNER=$(2) RMDEC_SPEF=$$< RMDEC_REPORTS=$$(@D) \
 	  $$(call PNR,$$(@D)/$(1)_$(2).log) scripts/report_timing.tcl > /dev/null || { tail -30 $$(@D)/$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
@@ -262,14 +275,26 @@ $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(eval $(call ti
 $(REPORTS)/summary.txt: $(TIMING_REPORTS)
 	cat $(TIMING_REPORTS:.rpt=.summary) > $@
 
+# IR REPORTS
+# The static drop of each rail at the typical corner, at a stated activity, with its worst place
+# and the supply pins assumed.
+.PHONY: ir-reports
+IR_ACTIVITY ?= 0.1
+ir-reports: $(REPORTS)/ir.txt
+
+$(REPORTS)/ir.txt: $(SPEF_DIR)/typ_1p20V_25C.spef scripts/report_ir.tcl flow/settings/common.tcl $(SDC_FUNC)
+	mkdir -p $(@D)
+	$(FLOW_ENV) $(VIEWS_ENV_DB) RMDEC_SPEF=$< RMDEC_REPORTS=$(@D) RMDEC_ACTIVITY=$(IR_ACTIVITY) \
+	  $(call PNR,$(@D)/ir.log) scripts/report_ir.tcl > /dev/null || { tail -30 $(@D)/ir.log; exit 1; }
+
 # HAND-OFF VIEWS
 # The abstract, the models, the netlists and the SDC of each mode, from the final database of the
 # revision that BUILD names. Each timing session loads one corner and its SPEF.
 VIEWS := $(BUILD)/views
-VIEWS_LAYOUT := $(BUILD)/final/final.def
+VIEWS_LAYOUT := $(FINAL_DEF)
 VIEWS_SPEF := $(SPEF_DIR)
 VIEWS_SETTINGS := flow/views_settings.tcl flow/settings/common.tcl
-VIEWS_ENV = $(FLOW_ENV) RMDEC_VIEWS=$(VIEWS) RMDEC_SPEF_DIR=$(VIEWS_SPEF)
+VIEWS_ENV = $(FLOW_ENV) $(VIEWS_ENV_DB) RMDEC_VIEWS=$(VIEWS) RMDEC_SPEF_DIR=$(VIEWS_SPEF)
 views_session = $(VIEWS_ENV) $(2) $(call PNR,$(1)) $(3) > /dev/null || { tail -30 $(1); exit 1; }
 
 .PHONY: views views-readback test-views-readback clock-tree
@@ -329,15 +354,26 @@ units-picture: $(BUILD)/final/final.def
 
 # SIGN-OFF
 # The sign-off command, then our own checks beside it.
+# Both revisions: the command on each configuration (the second runs even when the first
+# fails, and the target fails if either does), then our own checks of each.
 SIGNOFF_FLAGS ?=
-signoff: final
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
+signoff: final revb-rtl revb-synth revb-eco
+	status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(CONFIG_REVB) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 	$(MAKE) xcheck
+	scripts/xcheck.sh --rtl $(REVB_SRC)/rtl 1
 	$(MAKE) check-final
 	$(MAKE) scan-shift
 	$(MAKE) test-scan-shift
+	$(MAKE) revb-scan-shift
 	$(MAKE) check-floorplan
 	$(MAKE) test-floorplan-check
+	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final/final.v
+	$(MAKE) revb-equivalence
+	$(MAKE) xor
+	$(MAKE) test-xor
 
 clean:
 	rm -rf $(BUILD)
@@ -389,16 +425,27 @@ revb-plan: $(BUILD)/final/final.def
 # The ECO itself: the same edits, then the detailed route of the touched nets, with the
 # DEF, netlist and merged GDS of revision B.
 .PHONY: revb-eco
-revb-eco: $(REVB_BUILD)/eco/revb.def
+revb-eco: $(REVB_BUILD)/layout/revb.def
 
-$(REVB_BUILD)/eco/inputs.sha256: $(BUILD)/final/final.def FORCE
+$(REVB_BUILD)/layout/inputs.sha256: $(BUILD)/final/final.def FORCE
 	@$(call stamp,$(BUILD)/final/final.def $(BUILD)/final/final.odb $(REVB_GATES) flow/revb_eco.tcl flow/revb_map.py flow/merge_gds.py flow/settings/common.tcl flow/settings/route.tcl $(SDC_FUNC),$(PNR_VERSION))
 
-$(REVB_BUILD)/eco/revb.def: $(REVB_BUILD)/eco/inputs.sha256
+$(REVB_BUILD)/layout/revb.def: $(REVB_BUILD)/layout/inputs.sha256
 	$(REVB_ENV) RMDEC_REVB_OUT=$(@D) RMDEC_REVB_MODE=route $(call PNR,$(@D)/eco.log) flow/revb_eco.tcl > /dev/null \
 	  || { tail -30 $(@D)/eco.log; exit 1; }
 
-$(REVB_BUILD)/eco/revb.gds: $(REVB_BUILD)/eco/revb.def ;
+$(REVB_BUILD)/layout/revb.gds $(REVB_BUILD)/layout/revb.v $(REVB_BUILD)/layout/mapping.tsv $(REVB_BUILD)/layout/registers.tsv: $(REVB_BUILD)/layout/revb.def ;
+
+# Revision B's final netlist against the patched RTL: the same two proofs as revision A's, on
+# revision B's own synthesis, with the spares in use kept and their flops under the names of
+# the registers that they serve. The layout proof leaves registers free from the reset on,
+# since revision B's synthesis keeps 24 registers that revision A's had merged away.
+.PHONY: revb-equivalence
+revb-equivalence: $(REVB_BUILD)/layout/revb.def revb-synth
+	$(MAKE) equivalence EQUIV_RTL="$(REVB_RTL)" EQUIV_DIR=$(REVB_BUILD)/equivalence EQUIV_SYNTH=$(REVB_BUILD)/synth/$(TOP).v \
+	  EQUIV_STAGES=$(REVB_BUILD)/synth/stages EQUIV_NETLIST=$(REVB_BUILD)/layout/revb.v EQUIV_LAYOUT_JOB=$(EQUIV_REVB_LAYOUT_JOB) \
+	  EQUIV_NETLIST_FLAGS="--used $(REVB_BUILD)/layout/mapping.tsv --registers $(REVB_BUILD)/layout/registers.tsv --names $(REVB_BUILD)/synth/$(TOP).v" \
+	  EQUIV_NETLIST_INPUTS="$(REVB_BUILD)/layout/mapping.tsv $(REVB_BUILD)/layout/registers.tsv"
 
 # The mapping table of the specification is drawn from the last plan.
 REVB_PLAN_RUN ?= the base layout
@@ -411,20 +458,36 @@ revb-table:
 # check's own test on doctored copies of a piece of revision A.
 .PHONY: xor test-xor
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-REVB_GDS ?= $(REVB_BUILD)/eco/revb.gds
+REVB_GDS ?= $(REVB_BUILD)/layout/revb.gds
 
 $(BUILD)/final/final.gds: $(BUILD)/final/final.def ;
 
 xor: $(BUILD)/final/final.gds $(REVB_GDS)
-	$(KLAYOUT_PYTHON) scripts/xor_base_layers.py --a $< --b $(REVB_GDS) --top $(TOP) --report $(REVB_BUILD)/eco/xor.rpt
+	$(KLAYOUT_PYTHON) scripts/xor_base_layers.py --a $< --b $(REVB_GDS) --top $(TOP) --report $(REVB_BUILD)/layout/xor.rpt
 
 test-xor: $(BUILD)/final/final.gds $(REVB_GDS)
 	$(KLAYOUT_PYTHON) tests/xor/test_xor_base_layers.py --gds $< --out $(BUILD)/xor_test
 
+# REVISION B'S OWN CHECKS, REPORTS AND VIEWS
+# The chains of revision A pass through revision B's netlist unchanged, spare flops included.
+.PHONY: revb-scan-shift revb-reports revb-views
+revb-scan-shift: $(REVB_BUILD)/layout/revb.def
+	python3 scripts/scan_shift.py --netlist $(REVB_BUILD)/layout/revb.v --chains $(BUILD)/scan_stitch/chains.txt --out $(REVB_BUILD)/scan_shift
+
+# Extraction, timing and IR reports and the hand-off views of revision B, by the rules above
+# with its ECO database in place of the final stage's and its own output folders (BUILD stays
+# revision A's, whose stage rules must not be redirected).
+REVB_VIEWS_MAKE = $(MAKE) FINAL_DEF=$(REVB_BUILD)/layout/revb.def FINAL_DB=$(REVB_BUILD)/layout/revb.odb \
+  SPEF_DIR=$(REVB_BUILD)/views/spef REPORTS=$(REVB_BUILD)/reports VIEWS=$(REVB_BUILD)/views
+revb-reports: $(REVB_BUILD)/layout/revb.def
+	$(REVB_VIEWS_MAKE) timing-reports ir-reports
+revb-views: $(REVB_BUILD)/layout/revb.def
+	$(REVB_VIEWS_MAKE) views views-readback clock-tree
+
 # SPARES USED AND LEFT
 # Read from both layouts; a copy of the list stands beside its generator.
 .PHONY: spares-report
-spares-report: $(REVB_BUILD)/eco/revb.def
-	python3 scripts/spares_report.py --base $(BUILD)/final/final.def --revb $< --mapping $(REVB_BUILD)/eco/mapping.txt \
-	  --out $(REVB_BUILD)/eco/spares.txt
-	cp $(REVB_BUILD)/eco/spares.txt scripts/spares_revb.txt
+spares-report: $(REVB_BUILD)/layout/revb.def
+	python3 scripts/spares_report.py --base $(BUILD)/final/final.def --revb $< --mapping $(REVB_BUILD)/layout/mapping.txt \
+	  --out $(REVB_BUILD)/layout/spares.txt
+	cp $(REVB_BUILD)/layout/spares.txt scripts/spares_revb.txt

@@ -12,4 +12,4 @@ ready_keep_n   nand2     A=d:u_ingest.ready_q B=g:occ_ok
 ready_next     nor2      A=g:ready_keep_n B=g:stop_hold                          -> d:u_ingest.ready_q
 
 # READY OF THE CYCLE BEFORE
-ready_prev_q   flop:clk  D=tap:u_ingest.ready_q RESET_B=reset:u_ingest.ready_q   -> move:u_ingest.ready_q
+ready_prev_q   flop:clk  D=tap:u_ingest.ready_q RESET_B=reset:u_ingest.ready_q register=u_ingest.ready_prev_q -> move:u_ingest.ready_q

@@ -39,13 +39,15 @@ tie_now        inv       A=g:tie_now_n
 
 # HELD WITH THE DONE STROBE
 tie_load       mux2      S=q:u_cdc.cw_done_d A0=g:tie_hold A1=g:tie_now
-tie_hold       flop:clk  D=g:tie_load RESET_B=reset:u_cdc.metric_hold[0]
+tie_hold       flop:clk  D=g:tie_load RESET_B=reset:u_cdc.metric_hold[0] register=u_cdc.tie_hold
 
 # STATUS WRITE
-status_low     nor2      A=q:u_ahb_regs.write_reg_q[2] B=q:u_ahb_regs.write_reg_q[0]
-status_low_n   inv       A=g:status_low
-status_hit_n   nand2     A=q:u_ahb_regs.write_pending_q B=q:u_ahb_regs.write_reg_q[1]
-write_status   nor2      A=g:status_low_n B=g:status_hit_n
+# write_reg_q resets to 7 (no register), so synthesis keeps it as its complement: its flops
+# read 1 where the register's bit is 0. STATUS is register 2: bits 2 and 0 low, bit 1 high.
+status_low_n   nand2     A=qbar:u_ahb_regs.write_reg_q[2] B=qbar:u_ahb_regs.write_reg_q[0]
+status_word    nor2      A=qbar:u_ahb_regs.write_reg_q[1] B=g:status_low_n
+status_hit_n   nand2     A=q:u_ahb_regs.write_pending_q B=g:status_word
+write_status   inv       A=g:status_hit_n
 
 # DONE EVENT
 done_flip      xor2      A=q:u_cdc.u_done_sync.q B=q:u_cdc.done_prev
@@ -55,10 +57,13 @@ tie_flip_n     nand2     A=g:done_flip B=g:tie_hold
 tie_set        nor2      A=g:unsettled B=g:tie_flip_n
 
 # TIE BIT
-tie_keep       a21oi     A1=g:write_status A2=port:hwdata[4] B1=qn:tie_q
+# hwdata[4] is unread in revision A and has no input buffer: two spare inverters give it one.
+hwdata4_n      port_inv  A=rawport:hwdata[4]
+hwdata4        inv       A=g:hwdata4_n
+tie_keep       a21oi     A1=g:write_status A2=g:hwdata4 B1=qn:tie_q
 tie_next_n     nor2      A=g:tie_keep B=g:tie_set
 tie_next       inv       A=g:tie_next_n
-tie_q          flop:hclk D=g:tie_next RESET_B=reset:u_ahb_regs.done_q
+tie_q          flop:hclk D=g:tie_next RESET_B=reset:u_ahb_regs.done_q register=u_ahb_regs.tie_q
 
 # STATUS READ
 high_0         nor2      A=port:haddr[11] B=port:haddr[10]

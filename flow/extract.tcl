@@ -3,12 +3,12 @@ source [file dirname [info script]]/settings/route.tcl
 set_thread_count $thread_count
 
 # READ
-read_db $build_dir/final/final.odb
+read_db [expr {[info exists ::env(RMDEC_FINAL_DB)] ? $::env(RMDEC_FINAL_DB) : "$build_dir/final/final.odb"}]
 
 # EXTRACTION
 # The kit's pattern rules for the extractor hold a single model, the typical wires.
 extract_parasitics -ext_model_file $rcx_rules
-set out_dir $build_dir/views/spef
+set out_dir [expr {[info exists ::env(RMDEC_SPEF_DIR)] ? $::env(RMDEC_SPEF_DIR) : "$build_dir/views/spef"}]
 file mkdir $out_dir
 set typical $out_dir/typ_1p20V_25C.spef
 write_spef $typical

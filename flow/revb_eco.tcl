@@ -26,7 +26,7 @@ set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python
 set gates {}
 foreach file [split $::env(RMDEC_REVB_GATES)] { lappend gates --gates $file }
 puts [exec $python [file dirname [info script]]/revb_map.py --def $base_dir/final/final.def {*}$gates \
-  --out $out_dir/mapping.tsv --report $out_dir/mapping.txt]
+  --out $out_dir/mapping.tsv --report $out_dir/mapping.txt --registers $out_dir/registers.tsv]
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]

@@ -20,6 +20,8 @@ CHOICES = {
     "mux2": [("sg13g2_mux2_1", {"A0": "A0", "A1": "A1", "S": "S"}, {})],
     "a21oi": [("sg13g2_a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1"}, {})],
     "flop": [("sg13g2_sdfrbp_1", {"D": "D", "RESET_B": "RESET_B"}, {})],
+    # A port's first stage: an inverter cell, never a gate with a tied input.
+    "port_inv": [("sg13g2_inv_2", {"A": "A"}, {})],
 }
 OUTPUT = {"sg13g2_inv_2": "Y", "sg13g2_nand2_1": "Y", "sg13g2_nor2_1": "Y", "sg13g2_xor2_1": "X",
           "sg13g2_mux2_1": "X", "sg13g2_a21oi_1": "Y", "sg13g2_sdfrbp_1": "Q"}
@@ -27,6 +29,13 @@ SPARE = re.compile(r"(spare_(\d+))_(\d+)$")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv)_")
 # Spares farther than this from a gate's anchor are not considered.
 REACH_UM = 400.0
+# Liberty's fanout limit; a spare flop joins a reset leaf only below it.
+MAX_FANOUT = 8
+# Synthesis keeps a register whose reset value is 1 in a flop that resets to 0, with its data
+# inverted on both sides, so that flop holds the register's complement.
+INVERTED = re.compile(r"\$_S?DFFE?_[PN][PN]1[PN]?_$")
+# Cells on a port net that are neither its buffer nor logic.
+PASSIVE = re.compile(r"sg13g2_(antennanp|fill|decap)")
 
 
 def plain(name):
@@ -99,10 +108,17 @@ class Design:
             if "$_" in name and component["master"].startswith("sg13g2_sdf"):
                 self.registers.setdefault(register_of(name), name)
 
-    def register(self, name):
+    def register(self, name, inverted=False):
+        """The flop of an RTL register; inverted names a register that synthesis keeps as its
+        complement, which the gate list must then read as qbar: (and the other way round)."""
         if name not in self.registers:
             raise SystemExit(f"revb_map: no register {name} in the layout")
-        return self.registers[name]
+        inst = self.registers[name]
+        if bool(INVERTED.search(inst)) != inverted:
+            how = "holds its complement (reset value 1): read it as qbar:" if not inverted else \
+                "holds its own value: qbar: serves only a register kept as its complement"
+            raise SystemExit(f"revb_map: register {name} ({inst}) {how}")
+        return inst
 
     def place(self, inst):
         component = self.components[inst]
@@ -118,15 +134,23 @@ class Design:
         return [(inst, pin) for inst, pin in self.nets.get(net, []) if inst != "PIN" and pin not in OUTPUT.values()
                 and pin not in ("X", "Y", "Q", "Q_N")]
 
-    def port_net(self, port):
+    def port_net(self, port, raw=False):
+        """The output of a port's input buffer (port:), or the port net itself for a port that
+        revision A leaves unread (rawport:), whose first stage the gate list must give."""
         if port not in self.pins:
             raise SystemExit(f"revb_map: no port {port}")
         net = self.pins[port]["net"]
-        loads = self.loads(net)
+        loads = [load for load in self.loads(net) if not PASSIVE.match(self.components[load[0]]["master"])]
+        if raw:
+            if loads:
+                raise SystemExit(f"revb_map: rawport:{port} has loads; read it as port:")
+            return net, (self.pins[port]["x"], self.pins[port]["y"])
         if len(loads) == 1 and re.match(r"sg13g2_buf_", self.components[loads[0][0]]["master"]):
             inst = loads[0][0]
             return self.net(inst, "X"), self.place(inst)
-        return net, (self.pins[port]["x"], self.pins[port]["y"])
+        if not loads:
+            raise SystemExit(f"revb_map: port {port} is unread in the layout: give it a first stage from rawport:")
+        raise SystemExit(f"revb_map: port {port} has no single input buffer ({len(loads)} loads)")
 
     def tree(self, net, polarity=0, path=()):
         """Leaf loads of a net through buffers and inverters, with their polarity and whether
@@ -162,8 +186,13 @@ def read_gates(paths):
             if function not in CHOICES:
                 raise SystemExit(f"{path}:{number}: unknown function {words[1]}")
             inputs = dict(word.split("=", 1) for word in words[2:])
+            register = inputs.pop("register", None)
+            if (register is None) != (function != "flop"):
+                raise SystemExit(f"{path}:{number}: a flop, and only a flop, names its register=")
+            if function == "port_inv" and not all(text.startswith("rawport:") for text in inputs.values()):
+                raise SystemExit(f"{path}:{number}: port_inv serves only rawport: inputs")
             gates.append({"name": words[0], "function": function, "domain": domain, "inputs": inputs,
-                          "sink": sink, "where": f"{path}:{number}"})
+                          "sink": sink, "register": register, "where": f"{path}:{number}"})
     names = [gate["name"] for gate in gates]
     if len(names) != len(set(names)):
         raise SystemExit("revb_map: a gate name is used twice")
@@ -176,6 +205,7 @@ def main():
     parser.add_argument("--gates", action="append", required=True)
     parser.add_argument("--out", required=True, help="mapping table for the ECO stage")
     parser.add_argument("--report", required=True, help="readable table of the mapping")
+    parser.add_argument("--registers", required=True, help="each spare flop used and the RTL register it serves")
     args = parser.parse_args()
 
     design = Design(read_def(args.def_file))
@@ -216,8 +246,8 @@ def main():
     # Each input becomes a net of revision A, a new gate's output, or a tie of the spare's set.
     def source(text):
         kind, _, name = text.partition(":")
-        if kind == "q":
-            inst = design.register(name)
+        if kind in ("q", "qbar"):
+            inst = design.register(name, inverted=(kind == "qbar"))
             return ("net", design.net(inst, "Q"), design.place(inst))
         if kind == "d":
             inst = design.register(name)
@@ -225,8 +255,8 @@ def main():
         if kind == "reset":
             inst = design.register(name)
             return ("reset", design.net(inst, "RESET_B"), None)
-        if kind == "port":
-            net, place = design.port_net(name)
+        if kind in ("port", "rawport"):
+            net, place = design.port_net(name, raw=(kind == "rawport"))
             return ("net", net, place)
         if kind in ("g", "qn"):
             if name not in by_name:
@@ -324,7 +354,10 @@ def main():
             net = design.net(driver[0][0], "A")
         return net, 0
 
+    # The leaf must have a free load under Liberty's fanout limit, counting the spares that
+    # this mapping has already hung on it.
     leaf_resets = {}
+    added = {}
     for gate in gates:
         for pin, src in resolved[gate["name"]].items():
             if src[0] != "reset":
@@ -336,10 +369,15 @@ def main():
                 net = design.components[inst]["pins"].get("RESET_B")
                 if not net or reset_root(net) != root:
                     continue
+                if len(design.loads(net)) + added.get(net, 0) + 1 > MAX_FANOUT:
+                    continue
                 x, y = design.place(inst)
                 distance = abs(x - entry["x"]) + abs(y - entry["y"])
                 if best is None or distance < best[0]:
                     best = (distance, net)
+            if best is None:
+                raise SystemExit(f"revb_map: no reset leaf of {src[1]} with a free load for {gate['name']}")
+            added[best[1]] = added.get(best[1], 0) + 1
             leaf_resets[(gate["name"], pin)] = best[1]
 
     # NETS
@@ -441,6 +479,12 @@ def main():
         out.write("\n# revision A nets that gain a spare input\nnet\thpwl_um\n")
         for net in sorted(n for n in lengths if n not in out_nets.values() and not n.startswith("revb_")):
             out.write(f"{net}\t{lengths[net]:.0f}\n")
+    with open(args.registers, "w") as out:
+        out.write("# generated by flow/revb_map.py: each spare flop of revision B and the RTL register it serves\n")
+        for name, gate, entry, connections, out_net in rows:
+            if gate["function"] == "flop":
+                out.write(f"{entry['inst']}\t{gate['register']}\n")
+
     print(f"revb_map: {len(rows)} gates on {len(set(e['set'] for _, _, e, _, _ in rows))} spare sets, "
           f"{len(sinks)} pins rewired, longest new net {max(lengths[out_nets[g['name']]] for g in gates):.0f} um")
 

@@ -3,7 +3,7 @@ source [file dirname [info script]]/settings/route.tcl
 set_thread_count $thread_count
 
 # READ
-read_db $build_dir/final/final.odb
+read_db [expr {[info exists ::env(RMDEC_FINAL_DB)] ? $::env(RMDEC_FINAL_DB) : "$build_dir/final/final.odb"}]
 
 # LEF ABSTRACT
 # Every layer that the block uses is blocked over its whole outline, so the chip routes nothing

@@ -5,7 +5,7 @@ set_thread_count $thread_count
 # One corner a session: with two corners loaded, the fast model took the slow corner's minimum period.
 set corner [required_env RMDEC_CORNER]
 foreach lib [corner_libs $corner] { read_liberty $lib }
-read_db $build_dir/final/final.odb
+read_db [expr {[info exists ::env(RMDEC_FINAL_DB)] ? $::env(RMDEC_FINAL_DB) : "$build_dir/final/final.odb"}]
 read_spef [corner_spef $corner]
 
 # CONSTRAINTS

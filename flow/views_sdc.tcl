@@ -7,7 +7,7 @@ set_thread_count $thread_count
 set mode [required_env RMDEC_MODE]
 set corner slow_1p08V_125C
 foreach lib [corner_libs $corner] { read_liberty $lib }
-read_db $build_dir/final/final.odb
+read_db [expr {[info exists ::env(RMDEC_FINAL_DB)] ? $::env(RMDEC_FINAL_DB) : "$build_dir/final/final.odb"}]
 read_spef [corner_spef $corner]
 
 # CONSTRAINTS

@@ -6,8 +6,8 @@ patience = 3
 # synthesized netlist is that of the patched RTL, which the equivalence checks compare with.
 [files]
 synth = "build/revb/synth/rmdec.v"
-def = "build/revb/eco/revb.def"
-gds = "build/revb/eco/revb.gds"
+def = "build/revb/layout/revb.def"
+gds = "build/revb/layout/revb.gds"
 
 # KIT VIEWS
 # The layout is built on the kit's own LEF, whose TopMetal1 and TopMetal2 via rules and
