@@ -200,6 +200,14 @@ unit:
 xcheck:
 	scripts/xcheck.sh 1
 
+# The same check on the routed netlist, and its own test on a doctored copy.
+.PHONY: xcheck-netlist test-xcheck-netlist
+xcheck-netlist: $(BUILD)/final/final.v
+	scripts/xcheck.sh --netlist $< 1
+
+test-xcheck-netlist: $(BUILD)/final/final.v
+	python3 tests/xcheck/test_xcheck_netlist.py --netlist $< --out $(BUILD)/xcheck_test
+
 check-final: $(BUILD)/final/final.def
 	python3 scripts/check_final.py --route-log $(BUILD)/route/route.log --route-log $(BUILD)/eco/eco.log --final-log $(BUILD)/final/final.log
 
@@ -233,6 +241,10 @@ check:
 	signoff run $(CONFIG_REVB) --only lock,design,bench,coverage$(CI_MUTANTS) --out build/signoff/ci_revb_function
 	$(MAKE) revb-eco
 	$(MAKE) revb-equivalence
+	$(MAKE) xcheck-netlist
+	$(MAKE) test-xcheck-netlist
+	$(MAKE) revb-xcheck
+	$(MAKE) revb-scan-shift
 	$(MAKE) xor
 	$(MAKE) test-xor
 
@@ -363,7 +375,9 @@ signoff: final revb-rtl revb-synth revb-eco
 	signoff run $(CONFIG_REVB) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 	$(MAKE) xcheck
-	scripts/xcheck.sh --rtl $(REVB_SRC)/rtl 1
+	$(MAKE) xcheck-netlist
+	$(MAKE) test-xcheck-netlist
+	$(MAKE) revb-xcheck
 	$(MAKE) check-final
 	$(MAKE) scan-shift
 	$(MAKE) test-scan-shift
@@ -473,6 +487,12 @@ test-xor: $(BUILD)/final/final.gds $(REVB_GDS)
 .PHONY: revb-scan-shift revb-reports revb-views
 revb-scan-shift: $(REVB_BUILD)/layout/revb.def
 	python3 scripts/scan_shift.py --netlist $(REVB_BUILD)/layout/revb.v --chains $(BUILD)/scan_stitch/chains.txt --out $(REVB_BUILD)/scan_shift
+
+# The four-state reset check on the patched RTL and on revision B's netlist.
+.PHONY: revb-xcheck
+revb-xcheck: $(REVB_BUILD)/layout/revb.def $(REVB_SRC)/patched
+	scripts/xcheck.sh --rtl $(REVB_SRC)/rtl 1
+	scripts/xcheck.sh --netlist $(REVB_BUILD)/layout/revb.v 1
 
 # Extraction, timing and IR reports and the hand-off views of revision B, by the rules above
 # with its ECO database in place of the final stage's and its own output folders (BUILD stays

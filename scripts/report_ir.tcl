@@ -59,10 +59,10 @@ foreach rail {VDD VSS} {
   set place {}
   gets $handle header
   set columns [split [string map {" " ""} $header] ,]
-  set ix [lsearch $columns x*]
-  set iy [lsearch $columns y*]
-  set iv [lsearch $columns voltage*]
-  set ii [lsearch $columns instance*]
+  set ix [lsearch -nocase $columns x*]
+  set iy [lsearch -nocase $columns y*]
+  set iv [lsearch -nocase $columns voltage*]
+  set ii [lsearch -nocase $columns instance*]
   if {$ix < 0 || $iy < 0 || $iv < 0} { error "report_ir: unread header of $voltages: $header" }
   while {[gets $handle line] >= 0} {
     set fields [split $line ,]

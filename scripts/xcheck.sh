@@ -1,11 +1,18 @@
 #!/bin/bash
-# Usage: scripts/xcheck.sh [--rtl DIR] [SEED]
+# Usage: scripts/xcheck.sh [--rtl DIR | --netlist FILE] [SEED]
+# Four-state reset check: every input but the resets held at 0, both resets overlapping, and
+# no output unknown in the 50 cycles after the last release. It reads the RTL of DIR, or a
+# gate-level netlist on the kit's cell models.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 rtl_dir=rtl
+netlist=
 if [ "${1:-}" = "--rtl" ]; then
   rtl_dir=$2
+  shift 2
+elif [ "${1:-}" = "--netlist" ]; then
+  netlist=$2
   shift 2
 fi
 seed=${1:-1}
@@ -16,13 +23,26 @@ PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 out=build/xcheck
 mkdir -p "$out"
-list=$out/xcheck.f
+cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+if [ -n "$netlist" ]; then
+  name=$(basename "$netlist" .v)
+else
+  name=$(echo "$rtl_dir" | tr '/' '_')
+fi
+list=$out/xcheck_$name.f
 
 {
   echo "+define+FUNCTIONAL"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
-    | sed "s|^rtl/|$rtl_dir/|"
-  echo tb/models/sg13g2_slgcp_1.v
+  if [ -n "$netlist" ]; then
+    echo "+xcheck_skip_scan_out"
+    echo "$cell_models/sg13g2_udp.v"
+    echo "$cell_models/sg13g2_stdcell.v"
+    echo "$netlist"
+  else
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+      | sed "s|^rtl/|$rtl_dir/|"
+    echo tb/models/sg13g2_slgcp_1.v
+  fi
   echo "$sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   echo "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   echo "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -43,9 +63,13 @@ if [ $missing -ne 0 ]; then
 fi
 
 # RUN
-log=$out/xcheck_$(basename "$rtl_dir")_seed$seed.log
+log=$out/xcheck_${name}_seed$seed.log
 status=0
-timeout 600 tools/xcheck.sh "$list" xcheck_tb "$seed" > "$log" 2>&1 || status=$?
+if [ -n "$netlist" ]; then
+  timeout 900 tools/gatesim.sh "$list" xcheck_tb "$seed" > "$log" 2>&1 || status=$?
+else
+  timeout 600 tools/xcheck.sh "$list" xcheck_tb "$seed" > "$log" 2>&1 || status=$?
+fi
 last=$(grep -v '^[[:space:]]*$' "$log" | tail -1 || true)
 
 if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then

@@ -68,9 +68,15 @@ module xcheck_tb;
   int errors = 0;
   bit checking = 1'b0;
 
+  // A gate-level netlist drives scan_out from the last flop of each chain, which may be a
+  // register without reset; with scan_en at 0 it carries nothing, so that run leaves it out.
+  bit skip_scan_out = 1'b0;
+
+  initial skip_scan_out = $test$plusargs("xcheck_skip_scan_out");
+
   task automatic check_outputs(input string edge_name);
     logic [22:0] controls;
-    controls = {llr_ready, msg_valid, msg_last, hreadyout, hresp, irq, scan_out};
+    controls = {llr_ready, msg_valid, msg_last, hreadyout, hresp, irq, skip_scan_out ? 16'd0 : scan_out};
     if ($isunknown(controls)) begin
       errors++;
       if (errors <= 20) begin
