@@ -82,11 +82,13 @@ specification, and the test or run that covers it. No requirement was eased.
        frame decodes wrongly.
      - Revision B takes a beat when ``llr_valid`` is 1 and ``llr_ready`` was 1
        in the cycle before (see S1 for the exact rule).
-     - Revision B bench runs ``revb_stall`` (a demapper on the previous
-       cycle's ready, random and long decoder stalls) and ``revb_stop``. They
-       pass on the patched RTL in Verilator; the sign-off's bench check of
-       revision B has not run yet. The revision A bench asserts that no beat
-       is taken with ready at 0.
+     - Revision B bench run ``revb_port`` (the sign-off's ``+test=revb_port``),
+       whose cases ``revb_stall`` (a demapper on the previous cycle's ready,
+       random and long decoder stalls, the 4-free threshold with no skid
+       overflow) and ``revb_stop`` (case S4) pass in run 12: the sign-off's
+       bench check on the patched RTL and its gate simulation on revision
+       B's netlist. The revision A bench asserts that no beat is taken with
+       ready at 0.
    * - R8
      - medium
      - Revision B sampled the metrics of slots 0 and 1 at message output. A
@@ -95,10 +97,13 @@ specification, and the test or run that covers it. No requirement was eased.
      - Done is raised when the last prune writes its survivors. The metrics of
        slots 0 and 1 stay until the next first prune, and the tie flag is taken
        by the done strobe.
-     - Revision B bench run ``revb_tie_stall``: a ``msg_ready`` stall of over
-       5,000 cycles with and without ties, TIE and METRIC checked against
-       each done event's codeword. It passes on the patched RTL in Verilator;
-       the sign-off's bench check of revision B has not run yet.
+     - Revision B bench run ``revb_status`` (the sign-off's
+       ``+test=revb_status``), whose case ``revb_tie_stall`` holds
+       ``msg_ready`` low for over 5,000 cycles with and without ties and
+       checks TIE and METRIC against each done event's codeword. It passes in
+       run 12: the sign-off's bench check on the patched RTL and its gate
+       simulation on revision B's netlist (run 11's netlist failed it, TIE
+       never cleared; fixed in the ECO's mapping).
    * - R9
      - medium
      - A write-one-to-clear of STATUS followed at once by a read returns
@@ -153,9 +158,11 @@ specification, and the test or run that covers it. No requirement was eased.
        again one cycle later when the demapper's copy of ready is 1.
      - Revision B replaces the rule: a beat is taken only when ``llr_valid`` is
        1 and ``llr_ready`` was 1 in the cycle before.
-     - Revision B bench run ``revb_s1``: beat 0 held on the port when ready
-       rises, and stalled frames with both source styles. It passes on the
-       patched RTL in Verilator and fails on revision A's RTL.
+     - Revision B bench run ``revb_port``, case ``revb_s1``: beat 0 held on
+       the port when ready rises, and stalled frames with both source styles.
+       It passes in run 12 (the sign-off's bench check on the patched RTL and
+       its gate simulation on revision B's netlist) and fails on revision A's
+       RTL.
    * - S2
      - high
      - A stalled message port lets the next codeword's first prune overwrite

@@ -4,7 +4,8 @@ Integration notes
 Pileus-RMDEC is delivered as one hardened block, ``rmdec``, with its GDS, LEF,
 Liberty at the three corners, the final netlist, SPEF and the SDC of each
 mode. These notes are for the chip team that places it. The figures are those
-of run 10, the revision A base, unless a revision B figure is named.
+of run 10, the revision A base (rebuilt unchanged and signed off again in run
+12), unless a revision B figure is named.
 
 Placement and pins
 ------------------
@@ -54,10 +55,13 @@ There are 16 chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on
 Views
 -----
 
-``make views`` writes the views of the revision that ``BUILD`` names
-(``build/rmdec`` for revision A) under ``$(BUILD)/views``; ``make spef`` and
-``make timing-reports`` write the parasitics and the timing reports beside
-them, and the GDS is ``$(BUILD)/final/final.gds``.
+``make views`` writes revision A's views under ``build/rmdec/views``;
+``make spef``, ``make timing-reports`` and ``make ir-reports`` write the
+parasitics and the timing and IR reports beside them (``build/rmdec/reports``),
+and the GDS is ``build/rmdec/final/final.gds``. ``make revb-views`` and
+``make revb-reports`` write the same for revision B under ``build/revb/views``
+and ``build/revb/reports``, from the ECO stage's database, and its GDS is
+``build/revb/layout/revb.gds``.
 
 ==================================  =============================================
 View                                File
@@ -71,6 +75,7 @@ Netlist                             ``verilog/rmdec.v``, with supply pins
 Parasitics                          ``spef/<corner>.spef``
 Constraints                         ``sdc/rmdec_func.sdc``, ``sdc/rmdec_shift.sdc``
 Timing reports                      ``reports/<mode>_<corner>.rpt``
+IR reports                          ``reports/ir.txt``, ``reports/ir_<rail>.csv``
 ==================================  =============================================
 
 The models were written one corner per session, from the functional SDC
@@ -109,21 +114,32 @@ Supplies
 
 The supply pins are the 26 TopMetal2 stripes of each of VDD and VSS. The
 sign-off takes the static drop with ideal supplies at those pins, on the
-bench workload at 125 MHz (62.6 mW): the worst drop is 0.66 mV (0.055%) on VDD, at S7, and 0.62 mV (0.051%) on VSS. The block therefore uses about 0.06 of the 3% of each rail. The chip's grid has the rest of
-the 3% of each rail, since the drops of the two levels add. The block
-carries no metal fill, and the density rules were not run on it: the chip's
-fill must cover it.
+bench workload at 125 MHz (62.6 mW): the worst drop is 0.66 mV (0.055%) on
+VDD, at S7, and 0.62 mV (0.051%) on VSS, in both revisions (run 12). The block
+therefore uses about 0.06 of the 3% of each rail, and the chip's grid has the
+rest of the 3%, since the drops of the two levels add. ``make ir-reports``
+repeats the analysis at a stated activity of 0.1 on every net (198 mW, about
+three times the workload's power) and lists the worst place of each rail and
+the pins assumed: 6.9 mV (0.57%) on VDD by S7 and 5.5 mV (0.46%) on VSS, for
+both revisions. The block carries no metal fill, and the density rules were
+not run on it: the chip's fill must cover it.
 
 Revision B
 ----------
 
-Revision B has the same views, built by ``make views BUILD=build/revb`` once
-its final database is in place (not yet done). Its differences at the ports
-are in the interface specification (Revision B): the LLR source must act on
-``llr_ready`` of the cycle before, ready falls with fewer than 4 free skid
-entries, and STATUS bit 4 is TIE. The TIE change awaits the customer's
-approval; revision B with the LLR change alone is built by the same flow
-(``eco/README.rst``). Its base layers equal revision A's (``make xor``), so
-the same masks below Metal1 serve both. Revision B uses 75 spare cells and
-leaves 3,442 for later changes, listed by cell and by region in
+Revision B is revision A's layout with 77 spare cells rewired by a metal-only
+ECO; both are signed off (run 12). Its views and reports are built by
+``make revb-views`` and ``make revb-reports`` under ``build/revb``. Its
+differences at the ports are in the interface specification (Revision B): the
+LLR source must act on ``llr_ready`` of the cycle before, ready falls with
+fewer than 4 free skid entries, and STATUS bit 4 is TIE (write one to clear).
+The TIE change awaits the customer's approval; revision B with the LLR change
+alone is built by the same flow (``eco/README.rst``). Its base layers equal
+revision A's (``make xor``), so the same masks below Metal1 serve both, and
+only the metal and via masks differ. Its port budgets, clock insertion delays
+(to the picosecond at each corner), supply pins and IR figures are revision
+A's. At the slow corner the ``llr_ready`` output keeps 0.87 ns of its budget
+in the sign-off (1.11 ns in revision A), since the ready flop now
+also feeds the flop that holds ready of the cycle before. Revision B leaves
+3,440 spare cells for later changes, listed by cell and by region in
 ``scripts/spares_revb.txt``.

@@ -31,6 +31,9 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
      flow fixes (release PASS)
 11   revision B by ECO on run 10  sign-off    pass     -      pass        0       0                      2.38
      (electrical, gatesim fail)
+12   release 1.0: revision A      sign-off    +0.81    0.00   +0.07       0       0 (sign-off DRC: 0)    2.38
+     (run 10's layout rebuilt)    (both)
+     and revision B (ECO fixed)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
@@ -41,4 +44,6 @@ From run 06 on it is the sign-off's cell area of the same layout, which holds
 on. The DRC count is the sign-off
 deck's, without the kit's extra rules. Runs 06 and 07
 share one layout: the flow rebuilt after run 06's stopped sign-off run gives
-the same final DEF up to the fill cells' supply connections.
+the same final DEF up to the fill cells' supply connections. Run 12 rebuilt
+run 10's layout from a clean clone (the same final DEF, byte for byte) and
+judged it with revision B; both columns are the same to the figures shown.

@@ -9,7 +9,8 @@ It is one flat block of about 119,000 synthesized cells and twelve SRAMs.
 
 ![Routed layout of rmdec](doc/images/rmdec_layout.png)
 
-The picture is the routed layout of run 10, the revision A base, with its
+The picture is the routed layout of run 10, the revision A base (run 12
+rebuilt it unchanged), with its
 Metal4 (upright) and Metal5 wires, drawn by `make picture`. The eight stage banks ring the lanes,
 the frame buffers sit at the west end by the LLR port and the re-encoder
 memories at the east end by the message port.
@@ -31,38 +32,43 @@ A later RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit. The derivation is in `doc/spec.rst`
 (Floorplan).
 
-## Revision A base
+## Release 1.0
+
+Release 1.0 is being made: both revisions are signed off from a
+clean clone: run 12 (`runs/r12-release-1.0.rst`) ran `make signoff
+SIGNOFF_FLAGS=--record` at commit 6693df7, which rebuilt both layouts (the
+commits after it change no input of either layout) and gave SIGNOFF PASS on
+`signoff/rmdec.toml` (29 checks passed) and on `signoff/rmdec_revb.toml`
+(30 passed), with all our own checks passing and the base-layer XOR empty.
+The release runs (`--release`) of both configurations follow in the same clone.
 
 The base of revision B is the layout that the flow builds from commit
-aaddc2b, run 10 (`runs/r10-revision-a-base.rst`). From it on, its base
-layers are frozen: a change that moves, adds, removes or resizes a cell is a
-new revision A. Run 10 differs from run 08 in three ways: tie cells shared up
-to 6 pins within 100 um (19,495 tie cells became 6,058), revision B's
-spare mix (more xor2 by the pruner, more nand2, nor2 and inverters by the
-register block), and three flow fixes that a trial layout (run 09) showed.
+aaddc2b and later (run 10, `runs/r10-revision-a-base.rst`; run 12 rebuilt
+the same final DEF byte for byte). Its base layers are frozen: a change that
+moves, adds, removes or resizes a cell is a new revision A.
 
 ## Targets and results
 
-Revision A figures come from run 10: `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone of commit 1271501 (the same layout inputs as aaddc2b),
-which wrote `runs/signoff.csv`, then `signoff run signoff/rmdec.toml --release` in the same clone, SIGNOFF PASS with 30 checks passed. Setup is at the slow corner
-(1.08 V, 125 C) and hold at the fast corner, with 5% OCV and extracted
-parasitics. Revision B is built by the ECO stage on run 10's database but is
-not signed off yet; its column gives what was measured.
+Every figure is from run 12 (commit 6693df7) unless named otherwise. Setup is
+at the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV
+and the sign-off's extracted parasitics.
 
-| Target | Limit | Revision A (run 10) | Revision B | Source |
+| Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Core clock, setup | 8.0 ns | +0.813 ns slack (sign-off) | new paths +1.84 ns or more (global-route estimate, `make revb-plan`) | run 10, sign-off; revision B plan |
-| Hold | 50 ps uncertainty | +0.074 ns slack | new paths +0.19 ns or more (estimate) | run 10, sign-off; revision B plan |
-| RM(3,10) codeword | at most 3,000 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check of each configuration |
-| Size | about 105,000 instances | 118,621 synthesized cells; 6,058 tie cells | 75 spares rewired; no cell added, removed, moved or resized (run 11, frozen check) | run 10, sign-off size check; ECO stage |
-| Outline | 1.5:1, 62% start | core 2928.0 x 1950.5 um, 62.3%; die 5,817,190 um2 (goal at most 5,818,000) | same cells and outline | run 10, floorplan check and sign-off goals |
-| Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations, 0 antenna violations | run 10, sign-off routing check; ECO stage log |
-| Spares | 2% of cell area, 100 um reach | 2.66%, 96.5 um | 75 used, 3,442 left | run 10, floorplan check; `make spares-report` |
-| Static IR drop | 3% per rail | 0.055% (0.66 mV, VDD at S7), VSS 0.051% | not run | run 10, sign-off |
-| DRC, LVS | clean, no waiver | 0 DRC markers (main rules), LVS clean | not run | run 10, sign-off |
-| Base layers | XOR empty | - | empty on every base layer present (13 of the 139 that the check compares) | `make xor` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`); SIGNOFF PASS (`--release`, 30 checks) | not signed off: run 11 fails electrical (fanout, port buffers) and gate simulation (TIE does not clear) | run 10; run 11 |
+| Core clock, setup | 8.0 ns | +0.813 ns slack | +0.813 ns slack; new paths +1.835 ns or more | sign-off slack check; ECO stage report |
+| Hold | 50 ps uncertainty | +0.074 ns slack | +0.074 ns slack; new paths +0.179 ns or more | sign-off slack check; ECO stage report |
+| RM(3,10) codeword | at most 3,000 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check |
+| Size | about 105,000 instances | 118,621 synthesized cells; 6,058 tie cells | 119,198 synthesized cells (its own synthesis); 77 spares rewired, no cell added, removed, moved or resized | sign-off size, frozen and goals checks |
+| Outline | 1.5:1, 62% start | core 2928.0 x 1950.5 um, 62.3%; die 5,817,190 um2 (goal at most 5,818,000) | the same | floorplan check (run 10); sign-off goals |
+| Cell area | - | 2.378 mm2 | 2.378 mm2 | sign-off record |
+| Power | - | 62.63 mW (bench workload, 125 MHz) | 62.63 mW | sign-off power check |
+| Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations, 0 antenna violations, 204 nets rerouted | sign-off routing and antenna checks; ECO stage log |
+| Spares | 2% of cell area, 100 um reach | 2.66%, 96.5 um | 77 used, 3,440 left | floorplan check (run 10); `make spares-report` |
+| Static IR drop | 3% per rail | 0.055% (0.66 mV, VDD at S7), VSS 0.051% | the same | sign-off IR check |
+| DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | sign-off DRC and LVS checks |
+| Base layers | XOR empty | - | empty: 139 layers compared, every one the same | `make xor` |
+| Equivalence | exact | two proofs EQUIVALENT | two proofs EQUIVALENT (ECO netlist against its synthesis from the reset; synthesis against the patched RTL) | `make equivalence`, `make revb-equivalence` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`) | SIGNOFF PASS (`--record`) | run 12 |
 
 ## Revision B
 
@@ -72,50 +78,50 @@ the previous cycle's ready with a 4-free threshold and a stop tail, and the
 TIE bit of STATUS, which awaits the customer's approval. The patches apply
 to a copy under `build/revb` (`make revb-rtl`), and a revision B with the LLR
 patch alone builds too. The ECO stage (`make revb-eco`) maps the gate lists
-of `eco/*.gates` onto 75 spares of run 10 found by register and port names,
-reroutes only the touched nets, and writes the DEF, netlist and merged GDS.
-`make xor` compares the GDS with revision A's on every base layer, and
-`make spares-report` lists the spares used and left
-(`scripts/spares_revb.txt`, generated).
+of `eco/*.gates` onto 77 spares of revision A's final layout, found by
+register and port names, reroutes only the touched nets, and writes the DEF,
+netlist and merged GDS under `build/revb/layout`. `make xor` compares the GDS
+with revision A's on every base layer, and `make spares-report` lists the
+spares used and left (`scripts/spares_revb.txt`, generated). Run 11's ECO had
+three faults (TIE never cleared, two reset leaves at fanout 9, two ports
+without a buffer); their causes and fixes are in run 12's record.
 
 ## Status
 
 Closed:
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review
-  table (`doc/design_review.rst`), the bit-exact model with its schedule model
-  and a revision switch (`model/`), the full RTL at `LEAF_ENGINES = 3`, and
-  the testbench.
-- Revision A signed off on its base layout (run 10), with our own checks
-  passing: the scan shift through all 16 chains (`make scan-shift`), the
-  four-state reset check (`make xcheck`), the routed-layout check
-  (`make check-final`), and the floorplan check (`make check-floorplan`),
-  each seen to fail on a bad input. The routed netlist is proved equal to the
-  RTL by two exact proofs (`make equivalence`).
-- Timing reports by class for each mode and corner (`make timing-reports`,
-  from our own extraction, `make spef`), the placement picture by unit
-  (`make units-picture`), and the hand-off views of revision A (`make views`:
-  LEF, Liberty at three corners, netlists, SDC of each mode, read back in a
-  one-instance top) with the clock-tree script (`make clock-tree`).
-- Revision B, in part: patches, bench (all 12 runs pass on the patched RTL
-  in the sign-off's bench check of `signoff/rmdec_revb.toml`), the ECO stage
-  (0 router violations, 0 antenna violations), the base-layer XOR against
-  revision A (empty), and the list of spares used and left. Its netlist is
-  not yet right (see Open).
+  table (`doc/design_review.rst`, which names the runs that cover R7, R8 and
+  S1), the bit-exact model with its schedule model and a revision switch
+  (`model/`), the full RTL at `LEAF_ENGINES = 3`, and the testbench.
+- Both revisions signed off in run 12, with our own checks passing: for
+  revision A the four-state reset check of the RTL, the routed-layout check
+  (`make check-final`), the scan shift through all 16 chains and its test,
+  the floorplan check and its test, and the two exact equivalence proofs; for
+  revision B the reset check of the patched RTL, the scan shift of its
+  netlist, its two equivalence proofs, and the XOR with its test. Each of our
+  checks is seen to fail on a bad input in its test.
+- The four-state reset check on both routed netlists (`make xcheck-netlist`,
+  `make revb-xcheck`), with its test (`make test-xcheck-netlist`), passed on
+  the same layouts after run 12's commit.
+- Hand-off views and reports of both revisions: `make views` and
+  `make revb-views` (LEF, Liberty at three corners written one corner a
+  session, netlists with and without supply pins, SPEF, SDC of each mode,
+  read back in a one-instance top, clock-tree tables), `make timing-reports`
+  and `make ir-reports` and their revision B forms (`make revb-reports`), and
+  `doc/integration.rst`.
+- CI (`make check`) runs both revisions' function checks with coverage and
+  mutants, the flow, the ECO stage, both equivalences, the netlist reset
+  checks, the scan shifts, the XOR and the tests of our checks: a dry run in
+  a clean clone with an empty HOME passed in 39 minutes (commit 6504033).
 
 Open, or not checked:
 
-- Revision B's two failing checks stand in `signoff/pending` with their
-  figures. Revision B is not signed off. Its first sign-off run (run 11,
-  `runs/r11-revision-b-first.rst`) failed electrical (two reset leaves that
-  the spare flops joined reach fanout 9; `hwdata[4]` and `haddr[6]` reach
-  spares with no port buffer) and gate simulation: in the ECO netlist TIE
-  sets but never clears, a fault of the gate list or its mapping whose cause
-  was not found. The patched RTL passes the same runs. Its equivalence proof
-  against the patched RTL (our own, exact) is not set up: the spare flops
-  carry their spare names, not the RTL's register names. Its views, timing
-  and IR reports and `doc/integration.rst`'s revision B part are not written.
-- The kit's extra DRC rules on run 10's GDS: started on run 10's GDS with the kit's own DRC script (one process, main and extra rules, density left out) and stopped unfinished at the end of this session (it had run 2.5 hours); no result. A sign-off run with the extra rules on the same GDS was stopped for memory after one of its five parts had finished with 0 markers. The extra rules last ran clean on run 04's GDS.
+- The kit's extra DRC rules were not run on run 10's or run 12's GDS to the
+  end: the kit's own script ran 2.5 hours on run 10's GDS without finishing,
+  and a sign-off run with the extra rules ran out of memory after one of its
+  five parts had finished with 0 markers. The sign-off leaves them out at
+  this size. They last ran clean on run 04's GDS.
 - The DRC density rules were not run, and the layout has no metal fill.
 - Hold has 74 ps in hand at the fast corner, against the 50 ps uncertainty
   already in the constraints.
@@ -127,12 +133,13 @@ Open, or not checked:
   on all 11 runs saw them change internal signals and no port. Exact
   equivalence proofs of each mutant against the original did not finish
   (inconclusive after 600 and 1,500 s), so both stay listed misses
-  (`runs/r10-revision-a-base.rst`).
-- The sign-off's rtl check is not a full proof (some compare points rest on
-  random cycles); our own equivalence is exact.
+  (`runs/r10-revision-a-base.rst`). The sign-off's mutant check passes on
+  both revisions.
+- The sign-off's rtl check is not a full proof (88 of 56,319 compare points
+  rest on random cycles); our own equivalence is exact.
 - Our timer (`make timing-reports`) reads 0.15 to 0.25 ns less setup slack
-  than the sign-off on the same layout (run 10: 0.559 against 0.813 ns),
-  which was not explained.
+  than the sign-off on the same layout (0.559 against 0.813 ns), which was
+  not explained.
 - The SDC sets no slew limit on clock paths, so no script of ours reads the
   clock-tree slew at each corner; the sign-off's clock check holds the
   clock-pin slew at typical to 150 ps.
@@ -143,7 +150,13 @@ Open, or not checked:
 - Known weaknesses of our own checks: the floorplan check reads special wires
   only as two-point segments and compares TopMetal2 wires with each other, not
   with pin shapes; the scan shift runs at zero delay; the XOR compares texts
-  by place, not by string.
+  by place, not by string; the reset check watches only the outputs for 50
+  cycles, so a flop without reset whose value is masked or reloaded in that
+  time passes (copies without the reset of `irq_q` or `done_q` passed; one
+  without the reset of `msg_valid` fails); `make ir-reports` uses a stated
+  activity, not the bench workload.
+- `signoff/pending` is empty: no sign-off check fails. There is no
+  `tb/pending`: no bench test fails.
 
 ## Use
 
@@ -154,19 +167,24 @@ equivalence tools described in `tools/README.rst`, which also says which tool
 runs each step.
 
 - `make check` is the test command, and what CI runs: the sign-off's lock,
-  design, bench, coverage and mutant checks, the model's tests, the leaf
-  engine's unit bench, the four-state reset check, the flow through detailed
-  routing with a check of the routed layout, the scan shift check and its
-  test, the early sign-off on the placed DEF, the floorplan check and its
-  test, the equivalence of the final netlist, and for revision B its lock,
-  design and bench checks, the ECO stage, the base-layer XOR and its test.
-- `make final` builds the layout; every stage saves a database under
+  design, bench, coverage and mutant checks of both revisions, the model's
+  tests, the leaf engine's unit bench, the four-state reset check, the flow
+  through detailed routing with a check of the routed layout, the scan shift
+  check and its test, the early sign-off on the placed DEF, the floorplan
+  check and its test, the equivalence of the final netlist, and for revision
+  B the ECO stage, its equivalence, the reset checks of both routed netlists
+  and their test, its scan shift, and the base-layer XOR and its test.
+- `make final` builds revision A's layout; every stage saves a database under
   `build/rmdec/<stage>/` and is redone only when its inputs' content changes.
-- `make signoff` builds the layout and runs the whole sign-off, then our own
-  checks beside it (`SIGNOFF_FLAGS=--record` or `--release` are passed on).
-- `make views`, `make timing-reports`, `make clock-tree` build the hand-off
-  views and reports of the revision that `BUILD` names.
-- `make revb-rtl`, `revb-synth`, `revb-plan`, `revb-eco`, `xor` and
-  `spares-report` build revision B.
+- `make signoff` builds both revisions from the RTL to GDS, the ECO included,
+  runs the sign-off command on `signoff/rmdec.toml` and
+  `signoff/rmdec_revb.toml`, then our own checks of both
+  (`SIGNOFF_FLAGS=--record` or `--release` are passed on to both runs).
+- `make views`, `make timing-reports`, `make ir-reports`, `make clock-tree`
+  build revision A's hand-off views and reports under `build/rmdec`;
+  `make revb-views` and `make revb-reports` build revision B's under
+  `build/revb` (see `doc/integration.rst`).
+- `make revb-rtl`, `revb-synth`, `revb-plan`, `revb-eco`, `revb-equivalence`,
+  `xor` and `spares-report` build and check revision B.
 
 `build/` is a scratch folder; results are rebuilt from the committed files.
