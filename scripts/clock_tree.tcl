@@ -6,7 +6,7 @@ set_thread_count $thread_count
 set corner [required_env RMDEC_CORNER]
 set mode [required_env RMDEC_MODE]
 foreach lib [corner_libs $corner] { read_liberty $lib }
-read_db $build_dir/final/final.odb
+read_db [expr {[info exists ::env(RMDEC_FINAL_DB)] ? $::env(RMDEC_FINAL_DB) : "$build_dir/final/final.odb"}]
 read_spef [corner_spef $corner]
 
 # CONSTRAINTS

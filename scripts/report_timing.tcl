@@ -26,7 +26,7 @@ switch -- $mode {
 
 # READ
 foreach lib $libs { read_liberty $lib }
-read_db $build_dir/final/final.odb
+read_db [expr {[info exists ::env(RMDEC_FINAL_DB)] ? $::env(RMDEC_FINAL_DB) : "$build_dir/final/final.odb"}]
 set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
