@@ -143,8 +143,9 @@ passed on both routed netlists of the same layouts in the working tree.
 Reports of revision B
 ---------------------
 
-``make revb-reports`` and ``make revb-views`` on the same layouts (working
-tree at commit 6504033). Timing from our own extraction, one session a mode
+``make revb-reports`` and ``make revb-views`` on the same layouts, with the
+files of commit fd6afa0 (the database selection of the timing and clock-tree
+scripts was committed there, after the runs). Timing from our own extraction, one session a mode
 and corner (ns):
 
 .. code-block:: text
@@ -171,17 +172,37 @@ figures are in its verdict above):
    VDD   26           TopMetal2   6.872          0.573           2770.6, 1278.2  u_stage_mem.u_s7.u_macro
    VSS   26           TopMetal2   5.509          0.459           2705.6, 1455.2  by u_stage_mem.u_s7
 
-The sign-off's IR check gave 0.66 mV (0.055%) on VDD at S7 and 0.616 mV on
-VSS for both revisions. The clock-tree tables of revision B equal revision A's
+Revision A's report (``make ir-reports`` on the same layout) gives the same
+figures to the microvolt. The sign-off's IR check gave 0.66 mV (0.055%) on
+VDD at S7 and 0.616 mV on VSS for both revisions. The clock-tree tables of revision B equal revision A's
 to the picosecond (``make revb-views``: clk flops 2.048 ns mean at slow, hclk
 0.447 ns).
+
+Revision B's Liberty models, written one corner a session and read back
+with its LEF in a one-instance top (``make revb-views``), pass the read-back
+check at every corner: at every port held by a clock, the model minus the
+block's own flat timing stays within the check's limits (+0.005 ns and
+-0.240, -0.156, -0.109 ns at slow, typ and fast). The widest gap is on the
+scan outputs' hold (-0.114 ns at typ); the LLR ready output reads 0.071 ns
+worse in the model at slow.
 
 Release runs
 ------------
 
-``signoff run signoff/rmdec_revb.toml --release``, then the same for
-``signoff/rmdec.toml``, in the same clone after the record: started, verdicts
-not yet in this record.
+In the same clone after the record, ``signoff run signoff/rmdec_revb.toml
+--release`` (58 minutes) and then ``signoff run signoff/rmdec.toml --release``
+(48 minutes) compared the figures with the record and applied the release
+bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS rmdec_revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS rmdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+In both, ``record`` passed (16 of 16 figures as recorded) and ``lock``
+compared the locked limits (PASS). The drc check notes that the kit's extra
+rules are not run at a release of over 10,000 cells; a separate run of those
+rules is described in the README's open items.
 
 Continuous integration
 ----------------------

@@ -34,13 +34,17 @@ failing test, written in its commit. The derivation is in `doc/spec.rst`
 
 ## Release 1.0
 
-Release 1.0 is being made: both revisions are signed off from a
-clean clone: run 12 (`runs/r12-release-1.0.rst`) ran `make signoff
-SIGNOFF_FLAGS=--record` at commit 6693df7, which rebuilt both layouts (the
-commits after it change no input of either layout) and gave SIGNOFF PASS on
+Release 1.0 is commit 6693df7, built and signed off as a whole; the
+commits after it change no input of either layout (they add the netlist form
+of the reset check, the IR reports, records and documents). Both revisions
+are signed off from a clean clone: run 12 (`runs/r12-release-1.0.rst`) ran `make signoff
+SIGNOFF_FLAGS=--record` at that commit, which rebuilt both layouts and gave
+SIGNOFF PASS on
 `signoff/rmdec.toml` (29 checks passed) and on `signoff/rmdec_revb.toml`
 (30 passed), with all our own checks passing and the base-layer XOR empty.
-The release runs (`--release`) of both configurations follow in the same clone.
+The release runs in the same clone then gave SIGNOFF PASS on both
+(`signoff run ... --release`: 30 checks for revision A, 31 for revision B,
+the record compared).
 
 The base of revision B is the layout that the flow builds from commit
 aaddc2b and later (run 10, `runs/r10-revision-a-base.rst`; run 12 rebuilt
@@ -68,7 +72,7 @@ and the sign-off's extracted parasitics.
 | DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | sign-off DRC and LVS checks |
 | Base layers | XOR empty | - | empty: 139 layers compared, every one the same | `make xor` |
 | Equivalence | exact | two proofs EQUIVALENT | two proofs EQUIVALENT (ECO netlist against its synthesis from the reset; synthesis against the patched RTL) | `make equivalence`, `make revb-equivalence` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`) | SIGNOFF PASS (`--record`) | run 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`, 29 passed; `--release`, 30 passed) | SIGNOFF PASS (`--record`, 30 passed; `--release`, 31 passed) | run 12 |
 
 ## Revision B
 
