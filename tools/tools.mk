@@ -16,7 +16,7 @@ PNR_HOOKS := tools/hooks
 PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(1)
 
 # SIMULATION
-SIMULATE = poppy sim --seed $(1)
+SIMULATE = poppy sim --seed $(1) -nospecify
 
 # EQUIVALENCE
 # The reference is the RTL as word-level cells. Scan outputs are taken off every side, and the
