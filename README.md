@@ -105,6 +105,10 @@ Closed:
   revision B the reset check of the patched RTL, the scan shift of its
   netlist, its two equivalence proofs, and the XOR with its test. Each of our
   checks is seen to fail on a bad input in its test.
+- `make sim` runs the bench under Verilator and the four-state simulator;
+  all 11 runs pass in both (the four-state runs leave out the SRAM models'
+  timing checks, which at zero delay fired on every SRAM clock; seen to fail
+  with DONE never set in the register block).
 - The four-state reset check on both routed netlists (`make xcheck-netlist`,
   `make revb-xcheck`), with its test (`make test-xcheck-netlist`), passed on
   the same layouts after run 12's commit.
@@ -147,10 +151,6 @@ Open, or not checked:
 - The SDC sets no slew limit on clock paths, so no script of ours reads the
   clock-tree slew at each corner; the sign-off's clock check holds the
   clock-pin slew at typical to 150 ps.
-- The four-state `make sim` target reads the last line of each log, and the
-  SRAM models print a timing-check warning after `BENCH PASS` in the `regs`
-  run, so that target fails on a passing run; the sign-off's bench and gate
-  simulation checks are not affected.
 - Known weaknesses of our own checks: the floorplan check reads special wires
   only as two-point segments and compares TopMetal2 wires with each other, not
   with pin shapes; the scan shift runs at zero delay; the XOR compares texts
