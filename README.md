@@ -35,8 +35,10 @@ failing test, written in its commit. The derivation is in `doc/spec.rst`
 ## Release 1.0
 
 Release 1.0 is commit 6693df7, built and signed off as a whole; the
-commits after it change no input of either layout (they add the netlist form
-of the reset check, the IR reports, records and documents). Both revisions
+commits after it change no input of either layout or of the sign-off's
+configurations (they add the netlist form of the reset check and its test,
+the IR reports, revision B's database for the timing and clock-tree scripts,
+the four-state simulation setting of `make sim`, records and documents). Both revisions
 are signed off from a clean clone: run 12 (`runs/r12-release-1.0.rst`) ran `make signoff
 SIGNOFF_FLAGS=--record` at that commit, which rebuilt both layouts and gave
 SIGNOFF PASS on
