@@ -210,4 +210,5 @@ Continuous integration
 A dry run of ``.ci/run`` (``make check``) in a clean clone of commit 6504033
 with an empty HOME passed in 2,345 s (39 minutes), revision B's coverage,
 mutants, ECO stage, equivalence, netlist reset checks, scan shift, XOR and its
-test included.
+test included. A second dry run at commit ee394c9, after the last changes to
+the Makefile's neighbours (tools.mk, the report scripts), passed in 1,889 s.

@@ -123,15 +123,19 @@ Closed:
 - CI (`make check`) runs both revisions' function checks with coverage and
   mutants, the flow, the ECO stage, both equivalences, the netlist reset
   checks, the scan shifts, the XOR and the tests of our checks: a dry run in
-  a clean clone with an empty HOME passed in 39 minutes (commit 6504033).
+  a clean clone with an empty HOME passed in 39 minutes (commit 6504033),
+  and again in 31 minutes at commit ee394c9.
 
 Open, or not checked:
 
-- The kit's extra DRC rules were not run on run 10's or run 12's GDS to the
-  end: the kit's own script ran 2.5 hours on run 10's GDS without finishing,
-  and a sign-off run with the extra rules ran out of memory after one of its
-  five parts had finished with 0 markers. The sign-off leaves them out at
-  this size. They last ran clean on run 04's GDS.
+- The kit's extra DRC rules have no result on this layout. The kit's own
+  script ran 2.5 hours on run 10's GDS without finishing; a sign-off run with
+  the extra rules ran out of memory after one of its five parts had finished
+  with 0 markers; and the kit's extra-rule deck alone (its maximal deck,
+  KLayout in deep mode with 6 threads) ran 2 h 28 min on run 12's revision A
+  GDS without reporting its first rule (6.7 GB) and was stopped before this
+  stop's end. The sign-off leaves them out at a release of this size. They
+  last ran clean on run 04's GDS.
 - The DRC density rules were not run, and the layout has no metal fill.
 - Hold has 74 ps in hand at the fast corner, against the 50 ps uncertainty
   already in the constraints.
