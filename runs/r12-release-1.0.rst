@@ -201,8 +201,12 @@ bars:
 
 In both, ``record`` passed (16 of 16 figures as recorded) and ``lock``
 compared the locked limits (PASS). The drc check notes that the kit's extra
-rules are not run at a release of over 10,000 cells; a separate run of those
-rules is described in the README's open items.
+rules are not run at a release of over 10,000 cells.
+
+The kit's extra-rule deck (its maximal deck) was run alone with KLayout in
+deep mode with 6 threads on this run's revision A GDS, beside the release
+runs. It had reported no rule after 2 hours 28 minutes (6.7 GB) and was
+stopped, so these rules have no result on this layout (open).
 
 Continuous integration
 ----------------------
