@@ -190,7 +190,7 @@ specification, and the test or run that covers it. No requirement was eased.
        does not hold BUSY. In revision B a ready that stayed 1 would let two
        beats follow, so while RUN is 0 ready is never 1 in two cycles in a
        row, and one beat follows as before.
-     - Bench run ``stop_restart``; revision B bench run ``revb_stop``.
+     - Bench run ``stop_restart``; revision B bench run ``revb_port``, case ``revb_stop`` (run 12).
    * - S5
      - medium
      - Resetting one domain alone changes one side of the done toggle, so the

@@ -137,8 +137,11 @@ All passed in this run, from ``make signoff``:
   via) and its test (9 passed, 0 failed).
 
 The netlist form of the four-state reset check (``make xcheck-netlist``,
-``make revb-xcheck``, and its test) was added after this run's commit and
-passed on both routed netlists of the same layouts in the working tree.
+``make revb-xcheck``, and its test) was added after this run's commit, in
+commit 6504033. It passed on both routed netlists of the same layouts, and
+again in the CI dry runs of commits 6504033 and ee394c9 (below), which rebuilt
+both layouts and ran it with revision B's scan shift. ``make sim`` (Verilator
+and four-state, all 11 runs) passed with the files of commit 7961f7c.
 
 Reports of revision B
 ---------------------
@@ -172,8 +175,8 @@ figures are in its verdict above):
    VDD   26           TopMetal2   6.872          0.573           2770.6, 1278.2  u_stage_mem.u_s7.u_macro
    VSS   26           TopMetal2   5.509          0.459           2705.6, 1455.2  by u_stage_mem.u_s7
 
-Revision A's report (``make ir-reports`` on the same layout) gives the same
-figures to the microvolt. The sign-off's IR check gave 0.66 mV (0.055%) on
+Revision A's report (``make ir-reports`` on the same layout, files of
+commit 6504033) gives the same figures to the microvolt. The sign-off's IR check gave 0.66 mV (0.055%) on
 VDD at S7 and 0.616 mV on VSS for both revisions. The clock-tree tables of revision B equal revision A's
 to the picosecond (``make revb-views``: clk flops 2.048 ns mean at slow, hclk
 0.447 ns).

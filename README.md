@@ -10,7 +10,8 @@ It is one flat block of about 119,000 synthesized cells and twelve SRAMs.
 ![Routed layout of rmdec](doc/images/rmdec_layout.png)
 
 The picture is the routed layout of run 10, the revision A base (run 12
-rebuilt it unchanged), with its
+rebuilt it unchanged; revision B differs from it only in the metal of 204
+nets and has no picture of its own), with its
 Metal4 (upright) and Metal5 wires, drawn by `make picture`. The eight stage banks ring the lanes,
 the frame buffers sit at the west end by the LLR port and the re-encoder
 memories at the east end by the message port.
@@ -108,12 +109,13 @@ Closed:
   netlist, its two equivalence proofs, and the XOR with its test. Each of our
   checks is seen to fail on a bad input in its test.
 - `make sim` runs the bench under Verilator and the four-state simulator;
-  all 11 runs pass in both (the four-state runs leave out the SRAM models'
-  timing checks, which at zero delay fired on every SRAM clock; seen to fail
-  with DONE never set in the register block).
+  all 11 runs pass in both at commit 7961f7c (the four-state runs leave out
+  the SRAM models' timing checks, which at zero delay fired on every SRAM
+  clock; seen to fail with DONE never set in the register block).
 - The four-state reset check on both routed netlists (`make xcheck-netlist`,
   `make revb-xcheck`), with its test (`make test-xcheck-netlist`), passed on
-  the same layouts after run 12's commit.
+  the same layouts at commit 6504033 and in the CI dry runs of 6504033 and
+  ee394c9 (run 12's record).
 - Hand-off views and reports of both revisions: `make views` and
   `make revb-views` (LEF, Liberty at three corners written one corner a
   session, netlists with and without supply pins, SPEF, SDC of each mode,
