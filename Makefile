@@ -42,7 +42,10 @@ FLOW_ENV = RMDEC_HOOKS=$(PNR_HOOKS) RMDEC_BUILD=$(BUILD) RMDEC_SDC=$(SDC_FUNC) R
 # revision B's ECO database when these are built for revision B (see revb-views).
 FINAL_DEF ?= $(BUILD)/final/final.def
 FINAL_DB ?= $(BUILD)/final/final.odb
-VIEWS_ENV_DB = RMDEC_FINAL_DB=$(FINAL_DB)
+# The cell models of the reports and views: the sign-off's (signoff) or the kit's newer revision
+# (kit), which needs its own REPORTS or VIEWS folder.
+CELL_LIBRARY ?= signoff
+VIEWS_ENV_DB = RMDEC_FINAL_DB=$(FINAL_DB) RMDEC_CELL_LIBRARY=$(CELL_LIBRARY)
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
 # Content stamp of a stage: its inputs' hashes and the words given. It is rewritten only when
@@ -256,6 +259,7 @@ picture: $(BUILD)/final/final.def
 	cp $(BUILD)/final/final.png doc/images/rmdec_layout.png
 
 # PARASITICS
+VIEWS_SETTINGS := flow/views_settings.tcl flow/settings/common.tcl
 # One extraction of the final layout, written out for each extraction corner.
 SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SPEF_DIR := $(BUILD)/views/spef
@@ -264,9 +268,13 @@ SPEFS := $(foreach corner,$(SPEF_CORNERS),$(SPEF_DIR)/$(corner).spef)
 .PHONY: spef timing-reports units-picture
 spef: $(SPEFS)
 
+# The open extractor reads the DEF, since the router's own extraction disagrees with the
+# sign-off's (run 13).
 $(SPEFS) &: $(FINAL_DEF) flow/extract.tcl flow/settings/common.tcl flow/settings/route.tcl
 	mkdir -p $(SPEF_DIR)
-	$(FLOW_ENV) $(VIEWS_ENV_DB) RMDEC_SPEF_DIR=$(SPEF_DIR) $(call PNR,$(SPEF_DIR)/extract.log) flow/extract.tcl > /dev/null || { tail -30 $(SPEF_DIR)/extract.log; exit 1; }
+	$(FLOW_ENV) RMDEC_FINAL_DEF=$(FINAL_DEF) RMDEC_SPEF_DIR=$(SPEF_DIR) openroad -exit -no_splash -threads $(THREADS) \
+	  -log $(SPEF_DIR)/extract.log flow/extract.tcl > /dev/null || { tail -30 $(SPEF_DIR)/extract.log; exit 1; }
+	grep -q 'RCX-0443' $(SPEF_DIR)/extract.log || { tail -30 $(SPEF_DIR)/extract.log; exit 1; }
 
 # TIMING REPORTS
 # One timer session for each mode and corner, with that corner's Liberty and SPEF alone.
@@ -277,7 +285,7 @@ TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS
 timing-reports: $(REPORTS)/summary.txt
 
 define timing_report
-$(REPORTS)/$(1)_$(2).rpt: $(SPEF_DIR)/$(2).spef scripts/report_timing.tcl flow/settings/common.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(REPORTS)/$(1)_$(2).rpt: $(SPEF_DIR)/$(2).spef scripts/report_timing.tcl $(VIEWS_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
 	mkdir -p $$(@D)
 	$$(FLOW_ENV) $$(VIEWS_ENV_DB) RMDEC_MODE=$(1) RMDEC_CORNER=$(2) RMDEC_SPEF=$$< RMDEC_REPORTS=$$(@D) \
 	  $$(call PNR,$$(@D)/$(1)_$(2).log) scripts/report_timing.tcl > /dev/null || { tail -30 $$(@D)/$(1)_$(2).log; exit 1; }
@@ -287,6 +295,34 @@ $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(eval $(call ti
 $(REPORTS)/summary.txt: $(TIMING_REPORTS)
 	cat $(TIMING_REPORTS:.rpt=.summary) > $@
 
+# TIMING CORRELATION
+# Our timer against the sign-off's on the 20 worst functional setup endpoints at the slow corner
+# and hold endpoints at the fast corner of either timer, from a sign-off run of the same layout.
+.PHONY: timing-correlation test-timing-correlation
+SIGNOFF_TIMING ?= build/signoff/rmdec/timing/func
+CORRELATION := $(REPORTS)/correlation
+timing-correlation: $(CORRELATION)/compare.txt
+
+define correlation_run
+$(CORRELATION)/$(1).txt: $(SPEF_DIR)/$(2).spef $(SIGNOFF_TIMING)/$(2)/sta.tsv scripts/timing_correlation.tcl scripts/timing_correlation.py $(VIEWS_SETTINGS) $(SDC_FUNC)
+	mkdir -p $$(@D)
+	python3 scripts/timing_correlation.py endpoints --signoff $(SIGNOFF_TIMING)/$(2)/sta.tsv --side $(3) --endpoints $$(@D)/$(1)_endpoints.txt
+	$$(FLOW_ENV) $$(VIEWS_ENV_DB) RMDEC_MODE=func RMDEC_CORNER=$(2) RMDEC_SPEF=$$< RMDEC_ENDPOINTS=$$(@D)/$(1)_endpoints.txt \
+	  RMDEC_WORST_COUNT=20 RMDEC_CORRELATION_OUT=$$@ $$(call PNR,$$(@D)/$(1).log) scripts/timing_correlation.tcl > /dev/null \
+	  || { rm -f $$@; tail -30 $$(@D)/$(1).log; exit 1; }
+endef
+$(eval $(call correlation_run,setup,slow_1p08V_125C,max))
+$(eval $(call correlation_run,hold,fast_1p32V_m40C,min))
+
+$(CORRELATION)/compare.txt: $(CORRELATION)/setup.txt $(CORRELATION)/hold.txt
+	python3 scripts/timing_correlation.py compare --setup-signoff $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv \
+	  --setup-own $(CORRELATION)/setup.txt --hold-signoff $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv \
+	  --hold-own $(CORRELATION)/hold.txt --out $@.next
+	mv $@.next $@
+
+test-timing-correlation: $(CORRELATION)/compare.txt
+	python3 tests/timing/test_correlation.py --signoff $(SIGNOFF_TIMING) --own $(CORRELATION) --out $(CORRELATION)/test
+
 # IR REPORTS
 # The static drop of each rail at the typical corner, at a stated activity, with its worst place
 # and the supply pins assumed.
@@ -294,7 +330,7 @@ $(REPORTS)/summary.txt: $(TIMING_REPORTS)
 IR_ACTIVITY ?= 0.1
 ir-reports: $(REPORTS)/ir.txt
 
-$(REPORTS)/ir.txt: $(SPEF_DIR)/typ_1p20V_25C.spef scripts/report_ir.tcl flow/settings/common.tcl $(SDC_FUNC)
+$(REPORTS)/ir.txt: $(SPEF_DIR)/typ_1p20V_25C.spef scripts/report_ir.tcl $(VIEWS_SETTINGS) $(SDC_FUNC)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(VIEWS_ENV_DB) RMDEC_SPEF=$< RMDEC_REPORTS=$(@D) RMDEC_ACTIVITY=$(IR_ACTIVITY) \
 	  $(call PNR,$(@D)/ir.log) scripts/report_ir.tcl > /dev/null || { tail -30 $(@D)/ir.log; exit 1; }
@@ -305,7 +341,6 @@ $(REPORTS)/ir.txt: $(SPEF_DIR)/typ_1p20V_25C.spef scripts/report_ir.tcl flow/set
 VIEWS := $(BUILD)/views
 VIEWS_LAYOUT := $(FINAL_DEF)
 VIEWS_SPEF := $(SPEF_DIR)
-VIEWS_SETTINGS := flow/views_settings.tcl flow/settings/common.tcl
 VIEWS_ENV = $(FLOW_ENV) $(VIEWS_ENV_DB) RMDEC_VIEWS=$(VIEWS) RMDEC_SPEF_DIR=$(VIEWS_SPEF)
 views_session = $(VIEWS_ENV) $(2) $(call PNR,$(1)) $(3) > /dev/null || { tail -30 $(1); exit 1; }
 
@@ -347,7 +382,7 @@ test-views-readback: $(VIEWS)/readback/compare.txt
 	python3 tests/views/test_compare_ports.py --views $(VIEWS)
 
 # CLOCK TREES
-# Insertion delay and skew of each clock, one table for each mode and corner.
+# Insertion delay, skew and clock-pin slew of each clock, one file for each mode and corner.
 clock-tree: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(VIEWS)/clock_tree/$(corner)_$(mode).txt))
 
 define clock_tree_table
@@ -503,6 +538,10 @@ revb-reports: $(REVB_BUILD)/layout/revb.def
 	$(REVB_VIEWS_MAKE) timing-reports ir-reports
 revb-views: $(REVB_BUILD)/layout/revb.def
 	$(REVB_VIEWS_MAKE) views views-readback clock-tree
+.PHONY: revb-timing-correlation
+SIGNOFF_TIMING_REVB ?= build/signoff/rmdec_revb/timing/func
+revb-timing-correlation: $(REVB_BUILD)/layout/revb.def
+	$(REVB_VIEWS_MAKE) SIGNOFF_TIMING=$(SIGNOFF_TIMING_REVB) timing-correlation
 
 # SPARES USED AND LEFT
 # Read from both layouts; a copy of the list stands beside its generator.

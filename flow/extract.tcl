@@ -1,12 +1,19 @@
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/route.tcl
-set_thread_count $thread_count
 
 # READ
-read_db [expr {[info exists ::env(RMDEC_FINAL_DB)] ? $::env(RMDEC_FINAL_DB) : "$build_dir/final/final.odb"}]
+# The open extractor reads the layout as DEF on the kit's LEF, whose cut layers carry the via
+# resistances.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs { read_lef $lef }
+read_def [expr {[info exists ::env(RMDEC_FINAL_DEF)] ? $::env(RMDEC_FINAL_DEF) : "$build_dir/final/final.def"}]
 
 # EXTRACTION
-# The kit's pattern rules for the extractor hold a single model, the typical wires.
+# The router's own extractor gave a median 6% more capacitance per signal net than this one on the
+# same rules and left most of the via resistance out, which cost logic paths 50 to 80 ps of setup
+# slack against the sign-off's timing (run 13). The kit's pattern rules hold a single model, the
+# typical wires.
 extract_parasitics -ext_model_file $rcx_rules
 set out_dir [expr {[info exists ::env(RMDEC_SPEF_DIR)] ? $::env(RMDEC_SPEF_DIR) : "$build_dir/views/spef"}]
 file mkdir $out_dir

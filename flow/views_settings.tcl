@@ -1,14 +1,23 @@
 source [file dirname [info script]]/settings/common.tcl
 
 # VIEW CORNERS
-# The SRAMs' fast view is characterized at -55 C, beside the cells' -40 C.
+# The SRAMs' fast view is characterized at -55 C, beside the cells' -40 C. The cells' models are
+# the flow platform's copies (revision 0.1.3), which the sign-off times with. The kit's own
+# revision 0.1.4 is slower on many cells and takes up to 0.34 ns of setup slack off logic paths of
+# this layout (run 13): RMDEC_CELL_LIBRARY=kit selects it for a second set of reports.
+set cell_library [expr {[info exists ::env(RMDEC_CELL_LIBRARY)] ? $::env(RMDEC_CELL_LIBRARY) : "signoff"}]
+switch -- $cell_library {
+  signoff { set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib }
+  kit { set cell_lib_dir $kit_root/sg13g2_stdcell/lib }
+  default { error "views: RMDEC_CELL_LIBRARY must be signoff or kit, not $cell_library" }
+}
 set view_corners {}
 foreach {corner cells memories} {
   slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C
   typ_1p20V_25C   typ_1p20V_25C   typ_1p20V_25C
   fast_1p32V_m40C fast_1p32V_m40C fast_1p32V_m55C
 } {
-  set libs [list $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+  set libs [list $cell_lib_dir/sg13g2_stdcell_$cells.lib]
   foreach master $sram_masters { lappend libs $kit_root/sg13g2_sram/lib/${master}_$memories.lib }
   dict set view_corners $corner $libs
 }
@@ -16,6 +25,9 @@ foreach {corner cells memories} {
 proc corner_libs {corner} {
   if {![dict exists $::view_corners $corner]} {
     error "views: unknown corner '$corner', expected one of [dict keys $::view_corners]"
+  }
+  foreach lib [dict get $::view_corners $corner] {
+    if {![file exists $lib]} { error "views: no Liberty $lib" }
   }
   return [dict get $::view_corners $corner]
 }

@@ -1,4 +1,4 @@
-source [file dirname [info script]]/../flow/settings/common.tcl
+source [file dirname [info script]]/../flow/views_settings.tcl
 set_thread_count $thread_count
 
 # STATIC IR DROP OF EACH RAIL
@@ -11,9 +11,7 @@ set out_dir $::env(RMDEC_REPORTS)
 set activity [expr {[info exists ::env(RMDEC_ACTIVITY)] ? $::env(RMDEC_ACTIVITY) : 0.1}]
 set nominal 1.20
 
-set libs [list $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach master $sram_masters { lappend libs $kit_root/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }
-foreach lib $libs { read_liberty $lib }
+foreach lib [corner_libs typ_1p20V_25C] { read_liberty $lib }
 read_db [expr {[info exists ::env(RMDEC_FINAL_DB)] ? $::env(RMDEC_FINAL_DB) : "$build_dir/final/final.odb"}]
 set ::clock_tree_built 1
 source $::env(RMDEC_SDC)

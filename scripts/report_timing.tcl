@@ -1,4 +1,4 @@
-source [file dirname [info script]]/../flow/settings/common.tcl
+source [file dirname [info script]]/../flow/views_settings.tcl
 set_thread_count $thread_count
 
 # MODE AND CORNER
@@ -8,16 +8,7 @@ set mode $::env(RMDEC_MODE)
 set corner $::env(RMDEC_CORNER)
 set spef $::env(RMDEC_SPEF)
 set out_dir $::env(RMDEC_REPORTS)
-
-switch -- $corner {
-  slow_1p08V_125C { set libs $slow_libs }
-  fast_1p32V_m40C { set libs $fast_libs }
-  typ_1p20V_25C {
-    set libs [list $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-    foreach master $sram_masters { lappend libs $kit_root/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }
-  }
-  default { error "report_timing: no Liberty for corner $corner" }
-}
+set libs [corner_libs $corner]
 switch -- $mode {
   func { set sdc $::env(RMDEC_SDC) }
   shift { set sdc $::env(RMDEC_SHIFT_SDC) }
