@@ -423,6 +423,9 @@ signoff: final revb-rtl revb-synth revb-eco
 	$(MAKE) revb-equivalence
 	$(MAKE) xor
 	$(MAKE) test-xor
+	$(MAKE) timing-correlation
+	$(MAKE) test-timing-correlation
+	$(MAKE) revb-timing-correlation
 
 clean:
 	rm -rf $(BUILD)

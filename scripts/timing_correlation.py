@@ -91,11 +91,11 @@ def compare(args):
         lines.append(f"{name}: {len(deltas)} endpoints, difference {min(deltas):+.1f} to {max(deltas):+.1f} ps, "
                      f"worst sign-off {signoff[signoff_worst[0]]:.4f} ns, worst ours {worst[own_worst[0]]:.4f} ns")
         lines.append("")
-    # Our timer times a hold check against an output delay's reference pin at that pin's late
-    # clock arrival, where the sign-off takes the early one, so output ports are listed apart.
+    # Our timer reads an output delay's reference pin at another clock arrival than the sign-off's
+    # timer does, pessimistic for setup and hold alike, so output ports are listed apart.
     if residuals:
         lines.append(f"output ports: {residuals} endpoints over {args.tolerance_ps:g} ps, listed as a residual "
-                     "(hold against the reference pin's late clock arrival in our timer)")
+                     "(output delays against a reference pin, read at another clock arrival by our timer)")
     verdict = "PASS" if failures == 0 else f"FAIL ({failures} endpoints over {args.tolerance_ps:g} ps)"
     lines.append(f"timing correlation {verdict}")
     text = "\n".join(lines) + "\n"
