@@ -203,13 +203,24 @@ unit:
 xcheck:
 	scripts/xcheck.sh 1
 
-# The same check on the routed netlist, and its own test on a doctored copy.
-.PHONY: xcheck-netlist test-xcheck-netlist
+# The same check on the routed netlist, and its own tests on doctored copies. The table of
+# reset registers is made again from the RTL and the netlist and must equal the committed one,
+# which reset-registers writes anew for both revisions.
+.PHONY: xcheck-netlist test-xcheck-netlist reset-registers
 xcheck-netlist: $(BUILD)/final/final.v
+	python3 scripts/reset_registers.py table --rtl rtl --netlist $< --work build/xcheck/tables/reva \
+	  --out build/xcheck/tables/reset_registers.tsv --check tests/xcheck/reset_registers.tsv
 	scripts/xcheck.sh --netlist $< 1
 
 test-xcheck-netlist: $(BUILD)/final/final.v
-	python3 tests/xcheck/test_xcheck_netlist.py --netlist $< --out $(BUILD)/xcheck_test
+	python3 tests/xcheck/test_xcheck_netlist.py --netlist $< --out build/xcheck_test
+	python3 tests/xcheck/test_reset_registers.py --netlist $< --out build/xcheck_test/tables
+
+reset-registers:
+	python3 scripts/reset_registers.py table --rtl rtl --netlist $(BUILD)/final/final.v \
+	  --work build/xcheck/tables/reva --out tests/xcheck/reset_registers.tsv
+	python3 scripts/reset_registers.py table --rtl $(REVB_SRC)/rtl --netlist $(REVB_BUILD)/layout/revb.v \
+	  --spares $(REVB_BUILD)/layout/registers.tsv --work build/xcheck/tables/revb --out tests/xcheck/reset_registers_revb.tsv
 
 check-final: $(BUILD)/final/final.def
 	python3 scripts/check_final.py --route-log $(BUILD)/route/route.log --route-log $(BUILD)/eco/eco.log --final-log $(BUILD)/final/final.log
@@ -529,8 +540,12 @@ revb-scan-shift: $(REVB_BUILD)/layout/revb.def
 # The four-state reset check on the patched RTL and on revision B's netlist.
 .PHONY: revb-xcheck
 revb-xcheck: $(REVB_BUILD)/layout/revb.def $(REVB_SRC)/patched
-	scripts/xcheck.sh --rtl $(REVB_SRC)/rtl 1
-	scripts/xcheck.sh --netlist $(REVB_BUILD)/layout/revb.v 1
+	python3 scripts/reset_registers.py table --rtl $(REVB_SRC)/rtl --netlist $(REVB_BUILD)/layout/revb.v \
+	  --spares $(REVB_BUILD)/layout/registers.tsv --work build/xcheck/tables/revb \
+	  --out build/xcheck/tables/reset_registers_revb.tsv --check tests/xcheck/reset_registers_revb.tsv
+	scripts/xcheck.sh --rtl $(REVB_SRC)/rtl --table tests/xcheck/reset_registers_revb.tsv 1
+	scripts/xcheck.sh --netlist $(REVB_BUILD)/layout/revb.v --table tests/xcheck/reset_registers_revb.tsv \
+	  --spares $(REVB_BUILD)/layout/registers.tsv 1
 
 # Extraction, timing and IR reports and the hand-off views of revision B, by the rules above
 # with its ECO database in place of the final stage's and its own output folders (BUILD stays
