@@ -122,7 +122,8 @@ def path_stages(path, endpoint):
             numbers = [float(value) for value in match.group(1).split()]
             if len(numbers) < 3:
                 sys.exit(f"timing_correlation: unparsed stage in {path}: {line.strip()}")
-            stages.append((part, match.group(3), match.group(4), numbers[-3], numbers[-2], numbers[-1]))
+            load = numbers[-4] if len(numbers) >= 5 else None
+            stages.append((part, match.group(3), match.group(4), numbers[-3], numbers[-2], numbers[-1], load))
             if part == "launch" and re.search(r"/(CLK|A_CLK)$", match.group(3)):
                 part = "data"
         totals = {}
@@ -143,16 +144,19 @@ def stages(args):
     # both show and compared by arrival time, and each row's last column is the part of the
     # difference that the stage adds.
     lines = [f"path to {args.endpoint}: ours {args.ours}, sign-off {args.signoff}",
-             f"{'part':8s} {'pin':48s} {'cell':18s} {'slew':>7s} {'slew':>7s} | {'time':>8s} {'time':>8s} {'diff ps':>8s} {'added':>6s}"]
+             "(each side: ours, then the sign-off's; load in fF on driver pins, slew and time in ns)",
+             f"{'part':8s} {'pin':48s} {'cell':18s} {'load':>7s} {'load':>7s} {'slew':>7s} {'slew':>7s} | "
+             f"{'time':>8s} {'time':>8s} {'diff ps':>8s} {'added':>6s}"]
     last = {}
-    for part, pin, cell, slew, delay, time in ours:
+    for part, pin, cell, slew, delay, time, load in ours:
         other = index.get((part, pin))
         if other is None:
             continue
         difference = (time - other[5]) * 1000
         added = difference - last.get(part, 0.0)
         last[part] = difference
-        lines.append(f"{part:8s} {pin[-48:]:48s} {cell[-18:]:18s} {slew:7.4f} {other[3]:7.4f} | "
+        loads = f"{load * args.load_scale:7.2f} {other[6]:7.2f}" if load is not None and other[6] is not None else f"{'-':>7s} {'-':>7s}"
+        lines.append(f"{part:8s} {pin[-48:]:48s} {cell[-18:]:18s} {loads} {slew:7.4f} {other[3]:7.4f} | "
                      f"{time:8.4f} {other[5]:8.4f} {difference:+8.1f} {added:+6.1f}")
     for key in our_totals:
         if key in their_totals:
@@ -184,6 +188,8 @@ def main():
     side_by_side.add_argument("--signoff", required=True)
     side_by_side.add_argument("--endpoint", required=True)
     side_by_side.add_argument("--out", required=True)
+    # Our timer prints loads in pF, the sign-off's report in fF.
+    side_by_side.add_argument("--load-scale", type=float, default=1000.0)
     args = parser.parse_args()
     if args.command == "stages":
         return stages(args)
