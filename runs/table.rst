@@ -34,6 +34,9 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
 12   release 1.0: revision A      sign-off    +0.81    0.00   +0.07       0       0 (sign-off DRC: 0)    2.38
      (run 10's layout rebuilt)    (both)
      and revision B (ECO fixed)
+13   release 1.0.1: extra DRC     sign-off    +0.81    0.00   +0.07       0       0 (extra rules: 0)     2.38
+     rules, timer correlation,    (both)
+     reset check (same layouts)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
@@ -42,7 +45,7 @@ placed cell area with spares, clock tree and repair buffers, fill excluded.
 From run 06 on it is the sign-off's cell area of the same layout, which holds
 19,495 tie cells (one for each tied pin) up to run 08 and 6,058 from run 09
 on. The DRC count is the sign-off
-deck's, without the kit's extra rules. Runs 06 and 07
+deck's, without the kit's extra rules up to run 12; run 13 ran them too. Runs 06 and 07
 share one layout: the flow rebuilt after run 06's stopped sign-off run gives
 the same final DEF up to the fill cells' supply connections. Run 12 rebuilt
 run 10's layout from a clean clone (the same final DEF, byte for byte) and

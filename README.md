@@ -54,9 +54,39 @@ aaddc2b and later (run 10, `runs/r10-revision-a-base.rst`; run 12 rebuilt
 the same final DEF byte for byte). Its base layers are frozen: a change that
 moves, adds, removes or resizes a cell is a new revision A.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit 7beebfd. It changes no input of either layout or of the
+sign-off's configurations of release 1.0, and adds what a chip team asked of
+the block (run 13, `runs/r13-release-1.0.1.rst`):
+
+- The kit's extra DRC rules on both revisions' final GDS: the sign-off's drc
+  check passed with `[decks] extra_rules = true` (`signoff/rmdec_extra.toml` and
+  `signoff/rmdec_revb_extra.toml`), 862 rules, 0 markers, in 3 h 03 min for
+  revision A and 2 h 52 min for revision B.
+- The hand-off SPEF and every report now come from the open extractor on the
+  final DEF and the cell models that the sign-off times with. Our timer then
+  agrees with the sign-off within 6 ps on the 20 worst setup endpoints of
+  either timer and within 14 ps on the 20 worst hold endpoints, except at
+  output ports timed against a reference pin (`make timing-correlation`).
+- `make clock-tree` gives the clock slew at every clock pin of flops, clock
+  gates and SRAMs, at each corner: 73.9 ps worst at a flop at the typical
+  corner, the sign-off's `clock_slew_ps`.
+- The reset check finds every register that the RTL resets in the RTL and in
+  both routed netlists, and checks each flop during and after each reset.
+
+From a clean clone of 7beebfd, `make signoff` rebuilt both layouts (the same
+DEFs as release 1.0 byte for byte, and the same GDS by `strmcmp`) and gave SIGNOFF PASS on both configurations,
+with our own checks passing and the XOR empty (30 checks passed for revision A
+and 31 for revision B, the record compared on both). The commits after it add
+records and documents, and the power analysis of the next stepping (run 14),
+which changes no input of either layout or of the sign-off's configurations.
+
 ## Targets and results
 
-Every figure is from run 12 (commit 6693df7) unless named otherwise. Setup is
+Every figure is from run 12 (commit 6693df7) unless named otherwise; run 13
+(release 1.0.1, commit 7beebfd) rebuilt the same layouts and gave the same
+sign-off figures. Setup is
 at the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV
 and the sign-off's extracted parasitics.
 
@@ -73,6 +103,8 @@ and the sign-off's extracted parasitics.
 | Spares | 2% of cell area, 100 um reach | 2.66%, 96.5 um | 77 used, 3,440 left | floorplan check (run 10); `make spares-report` |
 | Static IR drop | 3% per rail | 0.055% (0.66 mV, VDD at S7), VSS 0.051% | the same | sign-off IR check |
 | DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | sign-off DRC and LVS checks |
+| DRC, the kit's extra rules | clean, no waiver | 0 markers, 862 rules (run 13) | 0 markers, 862 rules (run 13) | sign-off DRC check with `extra_rules` |
+| Clock slew at flops, typical | 150 ps (sign-off) | 73.9 ps | 73.9 ps | sign-off clocks check; `make clock-tree` (run 13) |
 | Base layers | XOR empty | - | empty: 139 layers compared, every one the same | `make xor` |
 | Equivalence | exact | two proofs EQUIVALENT | two proofs EQUIVALENT (ECO netlist against its synthesis from the reset; synthesis against the patched RTL) | `make equivalence`, `make revb-equivalence` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`, 29 passed; `--release`, 30 passed) | SIGNOFF PASS (`--record`, 30 passed; `--release`, 31 passed) | run 12 |
@@ -122,6 +154,15 @@ Closed:
   read back in a one-instance top, clock-tree tables), `make timing-reports`
   and `make ir-reports` and their revision B forms (`make revb-reports`), and
   `doc/integration.rst`.
+- Run 13 (release 1.0.1): the kit's extra DRC rules on both revisions
+  (0 markers on each, `signoff/rmdec_extra.toml` and
+  `signoff/rmdec_revb_extra.toml`); our timer against the sign-off's on release 1.0's layout,
+  with the hand-off SPEF from the open extractor and the sign-off's cell
+  models (within 6 ps on the 20 worst setup endpoints of either timer and
+  14 ps on the 20 worst hold endpoints, `make timing-correlation` and its
+  test); the clock slew at every clock pin (`make clock-tree`); the reset
+  check by register name in the RTL and both routed netlists, with its test
+  failing on copies without the reset of `irq_q`, `done_q` and `msg_valid`.
 - CI (`make check`) runs both revisions' function checks with coverage and
   mutants, the flow, the ECO stage, both equivalences, the netlist reset
   checks, the scan shifts, the XOR and the tests of our checks: a dry run in
@@ -130,14 +171,6 @@ Closed:
 
 Open, or not checked:
 
-- The kit's extra DRC rules have no result on this layout. The kit's own
-  script ran 2.5 hours on run 10's GDS without finishing; a sign-off run with
-  the extra rules ran out of memory after one of its five parts had finished
-  with 0 markers; and the kit's extra-rule deck alone (its maximal deck,
-  KLayout in deep mode with 6 threads) ran 2 h 28 min on run 12's revision A
-  GDS without reporting its first rule (6.7 GB) and was stopped before this
-  stop's end. The sign-off leaves them out at a release of this size. They
-  last ran clean on run 04's GDS.
 - The DRC density rules were not run, and the layout has no metal fill.
 - Hold has 74 ps in hand at the fast corner, against the 50 ps uncertainty
   already in the constraints.
@@ -153,20 +186,28 @@ Open, or not checked:
   both revisions.
 - The sign-off's rtl check is not a full proof (88 of 56,319 compare points
   rest on random cycles); our own equivalence is exact.
-- Our timer (`make timing-reports`) reads 0.15 to 0.25 ns less setup slack
-  than the sign-off on the same layout (0.559 against 0.813 ns), which was
-  not explained.
-- The SDC sets no slew limit on clock paths, so no script of ours reads the
-  clock-tree slew at each corner; the sign-off's clock check holds the
-  clock-pin slew at typical to 150 ps.
+- Our timer reads output ports whose delay is given against a reference pin
+  more pessimistically than the sign-off: up to 67 ps of hold on the
+  message outputs and 154 ps of setup on `llr_ready` in revision B. It takes
+  another clock arrival of the reference pin than the sign-off's timer
+  (OpenROAD's timer on the same inputs agrees within 4 ps). The models carry
+  no port budget and are not affected. Our slow and fast SPEF scale the
+  resistance too, where the sign-off scales only the capacitance, which
+  leaves up to 14 ps at endpoints and 20 to 26 ps of clock insertion.
+- The sign-off times with the flow platform's cell models (revision 0.1.3).
+  With the kit's own newer revision 0.1.4 the layout keeps 0.570 ns of setup
+  slack and 0.053 ns of hold slack (run 13, `CELL_LIBRARY=kit`).
 - Known weaknesses of our own checks: the floorplan check reads special wires
   only as two-point segments and compares TopMetal2 wires with each other, not
   with pin shapes; the scan shift runs at zero delay; the XOR compares texts
-  by place, not by string; the reset check watches only the outputs for 50
-  cycles, so a flop without reset whose value is masked or reloaded in that
-  time passes (copies without the reset of `irq_q` or `done_q` passed; one
-  without the reset of `msg_valid` fails); `make ir-reports` uses a stated
-  activity, not the bench workload.
+  by place, not by string; the reset check holds every input at 0, so it sees
+  no reset in the middle of traffic, runs at zero delay (no reset-tree skew,
+  recovery or glitch), never enters scan mode, and takes the reasons of the
+  247 registers without reset from the structure without proof;
+  `u_message.msg_data` turns unknown after a release while `msg_valid` is 0,
+  which the check allows (`tests/xcheck/reset_qualified.tsv`), since the word
+  counts only with `msg_valid`; `make ir-reports` uses a stated activity, not
+  the bench workload.
 - `signoff/pending` is empty: no sign-off check fails. There is no
   `tb/pending`: no bench test fails.
 
@@ -174,7 +215,8 @@ Open, or not checked:
 
 Tools that the project needs: the `signoff` command (the project's sign-off),
 Verilator, Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD
-(pictures), KLayout (GDS merge) and the synthesis, layout, simulation and
+(pictures and the hand-off extraction), Yosys (the reset check's register
+table), KLayout (GDS merge) and the synthesis, layout, simulation and
 equivalence tools described in `tools/README.rst`, which also says which tool
 runs each step.
 
@@ -185,7 +227,8 @@ runs each step.
   check and its test, the early sign-off on the placed DEF, the floorplan
   check and its test, the equivalence of the final netlist, and for revision
   B the ECO stage, its equivalence, the reset checks of both routed netlists
-  and their test, its scan shift, and the base-layer XOR and its test.
+  with their register tables and tests, its scan shift, and the base-layer
+  XOR and its test.
 - `make final` builds revision A's layout; every stage saves a database under
   `build/rmdec/<stage>/` and is redone only when its inputs' content changes.
 - `make signoff` builds both revisions from the RTL to GDS, the ECO included,
@@ -195,7 +238,11 @@ runs each step.
 - `make views`, `make timing-reports`, `make ir-reports`, `make clock-tree`
   build revision A's hand-off views and reports under `build/rmdec`;
   `make revb-views` and `make revb-reports` build revision B's under
-  `build/revb` (see `doc/integration.rst`).
+  `build/revb` (see `doc/integration.rst`). `make timing-correlation` and
+  `make revb-timing-correlation` compare our timer with a sign-off run of the
+  same layout (`SIGNOFF_TIMING` names its timing folder).
+- `make reset-registers` writes the reset check's register tables of both
+  revisions again after a layout change.
 - `make revb-rtl`, `revb-synth`, `revb-plan`, `revb-eco`, `revb-equivalence`,
   `xor` and `spares-report` build and check revision B.
 
