@@ -51,7 +51,7 @@ def main():
     parser.add_argument("--route-log", required=True, action="append",
                         help="detailed routing logs in the order they ran; the last count found is judged")
     parser.add_argument("--final-log", required=True)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     figures = read_figures(args.route_log, args.final_log)
