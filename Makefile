@@ -87,6 +87,23 @@ $(SIM)/fourstate.pass: $(SIM)/inputs.sha256
 	done
 	touch $@
 
+# POWER WORKLOAD
+# The bench's workload run with the power probes bound in from outside the locked bench. The
+# register probe is written from the list of register groups.
+POWER := $(BUILD)/power
+POWER_GROUPS := scripts/power/ungated_groups.tsv
+.PHONY: power-workload
+power-workload:
+	mkdir -p $(POWER)
+	python3 scripts/power/group_probe.py --groups $(POWER_GROUPS) --out $(POWER)/group_probe.sv
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(TOP)_tb -f $(BENCH_LIST) \
+	  scripts/power/power_probe.sv $(POWER)/group_probe.sv -Mdir $(POWER)/obj -o $(TOP)_tb \
+	  > $(POWER)/build.log 2>&1 || { tail -30 $(POWER)/build.log; exit 1; }
+	$(POWER)/obj/$(TOP)_tb +verilator+seed+1 +test=workload +period_ns=$(PERIOD_NS) > $(POWER)/workload.log 2>&1 || true
+	grep -v '^- ' $(POWER)/workload.log | grep -v '^PROBE ' | tail -1 | grep -q '^BENCH PASS' || { tail -20 $(POWER)/workload.log; exit 1; }
+	grep -q '^PROBE cycles [0-9]' $(POWER)/workload.log || { echo "power-workload: no probe counts"; exit 1; }
+	grep -E '^FIGURE codeword_cycles|^PROBE (cycles|bank)' $(POWER)/workload.log
+
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
 
