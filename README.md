@@ -208,8 +208,17 @@ Open, or not checked:
   which the check allows (`tests/xcheck/reset_qualified.tsv`), since the word
   counts only with `msg_valid`; `make ir-reports` uses a stated activity, not
   the bench workload.
-- `signoff/pending` is empty: no sign-off check fails. There is no
-  `tb/pending`: no bench test fails.
+- Power for the next stepping (at most 56.3 mW on the locked workload, every
+  other target held) is not done. Run 14 (`runs/r14-power-analysis.rst`)
+  breaks release 1.0's 62.63 mW down and plans the levers. A first trial of
+  per-bank stage SRAM enables and 15 new clock gates stands on the branch
+  `power-levers` (commit 26bfd1d), not on main: the sign-off's power check
+  gave 51.77 mW on a layout from it, with slack and clocks passing and the
+  electrical check failing on the slew of 7 clock-gate test-enable pins. Its
+  mutants, gate simulation, equivalence, revision B and whole sign-off were
+  not run.
+- `tb/pending`, the open list, is empty: no sign-off check and no bench test
+  fails. `signoff/pending` was removed when the lock took in `tb/`.
 
 ## Use
 
