@@ -163,6 +163,11 @@ Fixes, in the report and view scripts only:
   its test (``make test-timing-correlation``) sees it fail on a copy with one endpoint 30 ps
   worse.
 
+With ``CELL_LIBRARY=kit`` (the kit's revision 0.1.4) and the new SPEF, the same scripts read
++0.570 ns of func setup slack at the slow corner and +0.053 ns of hold slack at the fast corner on
+this layout (``make timing-reports``, commit 06aa3cd), against +0.816 and +0.076 ns with the
+sign-off's models.
+
 Agreement reached on release 1.0's layout:
 
 ===================================  ==============  =============  =========================
@@ -267,10 +272,20 @@ differ only in the time stamps of the library and its cells). The sign-off then 
    SIGNOFF PASS rmdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS rmdec_revb: 31 passed; not applicable: rebuilt, levels, faults
 
-with the figures of release 1.0 (setup +0.81277 ns for revision A and +0.81273 ns for
-revision B, hold +0.074262 ns, 62.628 and 62.631 mW, 2,749 cycles),
-the record compared (16 of 16 items for revision A, 16 of 16 for revision B), and our own
-checks after them:
+Revision A's report ended (excerpt of ``make signoff``'s output):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 639 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_codeword_cycles=2749 ... power_mw=62.628 period_ns=8 setup_slack_ns=0.81277
+            hold_slack_ns=0.074262 ...
+   SIGNOFF PASS rmdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+All figures were those of release 1.0 (setup +0.81277 ns for revision A and +0.81273 ns for
+revision B, hold +0.074262 ns, 62.628 and 62.631 mW, 2,749 cycles), and the record check
+compared 16 of 16 items on each. Our own checks after them:
 
 =======================================  ==============================================
 Check                                    Result in the clean clone
@@ -299,3 +314,7 @@ at most 36 GB then, and nothing was stopped.
 
 Not run in this release: the ``--release`` runs (release 1.0's, on the same layouts and
 configurations, stand), the density rules, and a CI dry run of this commit.
+
+After the release, ``signoff/rmdec.toml`` gained the next stepping's power goal (at most
+56.3 mW), which release 1.0.1's 62.63 mW misses; it stands in ``tb/pending`` until the power
+work lands.

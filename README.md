@@ -217,8 +217,10 @@ Open, or not checked:
   electrical check failing on the slew of 7 clock-gate test-enable pins. Its
   mutants, gate simulation, equivalence, revision B and whole sign-off were
   not run.
-- `tb/pending`, the open list, is empty: no sign-off check and no bench test
-  fails. `signoff/pending` was removed when the lock took in `tb/`.
+- `tb/pending` is the open list. Its one row is the power goal that
+  `signoff/rmdec.toml` now carries (at most 56.3 mW, release 1.0.1 draws
+  62.63 mW); no other sign-off check and no bench test fails.
+  `signoff/pending` was removed when the lock took in `tb/`.
 
 ## Use
 
