@@ -26,7 +26,8 @@ module rmdec_stage_mem (
 
   localparam logic [1:0] SRC_BANK = 2'd0;
 
-  logic            bank_en;
+  logic            bank_access;               // any bank in use, for read tracking
+  logic [7:0]      bank_en;
   logic            bank_we;
   logic [8:0]      bank_addr;
   logic            bank_tag;
@@ -37,20 +38,26 @@ module rmdec_stage_mem (
   logic [7:0][63:0] bank_dout;
   logic [7:0][7:0][2:0] ptr;                  // ptr[p][l - 3], levels 3 to 10
   logic [7:0][2:0] read_sel;
+  logic [7:0]      read_mask;                 // banks that some path's read_sel names
+  logic [7:0]      next_mask;
   logic [7:0]      set_mask;
   logic [7:0][63:0] crossbar;
   logic            data_clk;
 
   // BANK CONTROL
-  // A write wins over a read. The sequencer never asks for both.
+  // A write wins over a read. The sequencer never asks for both. Every bank is
+  // written, but a read enables only the banks that some path reads, so a bank
+  // that no path selects keeps its last word in the wrapper flops, unseen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_en <= 1'b0;
+      bank_access <= 1'b0;
+      bank_en <= 8'd0;
       bank_we <= 1'b0;
       bank_tag <= 1'b0;
       bank_addr <= 9'd0;
     end else begin
-      bank_en <= rd_req | wr_req;
+      bank_access <= rd_req | wr_req;
+      bank_en <= {8{wr_req}} | ({8{rd_req}} & read_mask);
       bank_we <= wr_req;
       bank_tag <= rd_tag;
       if (rd_req | wr_req) begin
@@ -62,7 +69,7 @@ module rmdec_stage_mem (
   // BANKS
   rmdec_sram_512x64 u_s0 (
     .clk  (clk),
-    .en   (bank_en),
+    .en   (bank_en[0]),
     .we   (bank_we),
     .addr (bank_addr),
     .din  (wr_data[0]),
@@ -72,7 +79,7 @@ module rmdec_stage_mem (
 
   rmdec_sram_512x64 u_s1 (
     .clk  (clk),
-    .en   (bank_en),
+    .en   (bank_en[1]),
     .we   (bank_we),
     .addr (bank_addr),
     .din  (wr_data[1]),
@@ -82,7 +89,7 @@ module rmdec_stage_mem (
 
   rmdec_sram_512x64 u_s2 (
     .clk  (clk),
-    .en   (bank_en),
+    .en   (bank_en[2]),
     .we   (bank_we),
     .addr (bank_addr),
     .din  (wr_data[2]),
@@ -92,7 +99,7 @@ module rmdec_stage_mem (
 
   rmdec_sram_512x64 u_s3 (
     .clk  (clk),
-    .en   (bank_en),
+    .en   (bank_en[3]),
     .we   (bank_we),
     .addr (bank_addr),
     .din  (wr_data[3]),
@@ -102,7 +109,7 @@ module rmdec_stage_mem (
 
   rmdec_sram_512x64 u_s4 (
     .clk  (clk),
-    .en   (bank_en),
+    .en   (bank_en[4]),
     .we   (bank_we),
     .addr (bank_addr),
     .din  (wr_data[4]),
@@ -112,7 +119,7 @@ module rmdec_stage_mem (
 
   rmdec_sram_512x64 u_s5 (
     .clk  (clk),
-    .en   (bank_en),
+    .en   (bank_en[5]),
     .we   (bank_we),
     .addr (bank_addr),
     .din  (wr_data[5]),
@@ -122,7 +129,7 @@ module rmdec_stage_mem (
 
   rmdec_sram_512x64 u_s6 (
     .clk  (clk),
-    .en   (bank_en),
+    .en   (bank_en[6]),
     .we   (bank_we),
     .addr (bank_addr),
     .din  (wr_data[6]),
@@ -132,7 +139,7 @@ module rmdec_stage_mem (
 
   rmdec_sram_512x64 u_s7 (
     .clk  (clk),
-    .en   (bank_en),
+    .en   (bank_en[7]),
     .we   (bank_we),
     .addr (bank_addr),
     .din  (wr_data[7]),
@@ -151,7 +158,7 @@ module rmdec_stage_mem (
       tag_stage2 <= 1'b0;
       rd_data_tag <= 1'b0;
     end else begin
-      read_stage1 <= bank_en & ~bank_we;
+      read_stage1 <= bank_access & ~bank_we;
       read_stage2 <= read_stage1;
       rd_valid <= read_stage2;
       tag_stage1 <= bank_tag;
@@ -172,6 +179,13 @@ module rmdec_stage_mem (
     end
   end
 
+  always_comb begin
+    next_mask = 8'd0;
+    for (int p = 0; p < 8; p++) begin
+      next_mask[ptr[p][3'(pass_level - 4'd3)]] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 8; p++) begin
@@ -180,6 +194,7 @@ module rmdec_stage_mem (
         end
         read_sel[p] <= 3'(p);
       end
+      read_mask <= 8'hff;
     end else if (prune_done) begin
       for (int p = 0; p < 8; p++) begin
         ptr[p] <= ptr[surv_parent[p]];
@@ -194,6 +209,9 @@ module rmdec_stage_mem (
         if (pass_src == SRC_BANK && pass_level >= 4'd3 && pass_level <= 4'd9) begin
           read_sel[p] <= ptr[p][3'(pass_level - 4'd3)];
         end
+      end
+      if (pass_src == SRC_BANK && pass_level >= 4'd3 && pass_level <= 4'd9) begin
+        read_mask <= next_mask;
       end
     end
   end
