@@ -40,6 +40,8 @@ module rmdec_stage_mem (
   logic [7:0][2:0] read_sel;
   logic [7:0]      read_mask;                 // banks that some path's read_sel names
   logic [7:0]      next_mask;
+  logic            mask_load;
+  logic [7:0]      read_banks;
   logic [7:0]      set_mask;
   logic [7:0][63:0] crossbar;
   logic            data_clk;
@@ -57,7 +59,7 @@ module rmdec_stage_mem (
       bank_addr <= 9'd0;
     end else begin
       bank_access <= rd_req | wr_req;
-      bank_en <= {8{wr_req}} | ({8{rd_req}} & read_mask);
+      bank_en <= {8{wr_req}} | ({8{rd_req}} & read_banks);
       bank_we <= wr_req;
       bank_tag <= rd_tag;
       if (rd_req | wr_req) begin
@@ -186,6 +188,11 @@ module rmdec_stage_mem (
     end
   end
 
+  // The first read of a pass can be requested in its start cycle, before the
+  // new selects are loaded, so it takes the mask that is being loaded.
+  assign mask_load = !prune_done && pass_start && pass_src == SRC_BANK && pass_level >= 4'd3 && pass_level <= 4'd9;
+  assign read_banks = mask_load ? next_mask : read_mask;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 8; p++) begin
@@ -210,7 +217,7 @@ module rmdec_stage_mem (
           read_sel[p] <= ptr[p][3'(pass_level - 4'd3)];
         end
       end
-      if (pass_src == SRC_BANK && pass_level >= 4'd3 && pass_level <= 4'd9) begin
+      if (mask_load) begin
         read_mask <= next_mask;
       end
     end
