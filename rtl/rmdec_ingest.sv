@@ -249,23 +249,27 @@ module rmdec_ingest (
   assign fb1_read = fb_rd_en && read_buf;
 
   rmdec_sram_256x32 u_fb0 (
-    .clk  (clk),
-    .en   (fb0_write || fb0_read),
-    .we   (fb0_write),
-    .addr (fb0_write ? wr_word : fb_rd_addr),
-    .din  (fb_wr_data),
-    .bm   (32'hffff_ffff),
-    .dout (fb0_dout)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (fb0_write || fb0_read),
+    .we      (fb0_write),
+    .addr    (fb0_write ? wr_word : fb_rd_addr),
+    .din     (fb_wr_data),
+    .bm      (32'hffff_ffff),
+    .dout    (fb0_dout)
   );
 
   rmdec_sram_256x32 u_fb1 (
-    .clk  (clk),
-    .en   (fb1_write || fb1_read),
-    .we   (fb1_write),
-    .addr (fb1_write ? wr_word : fb_rd_addr),
-    .din  (fb_wr_data),
-    .bm   (32'hffff_ffff),
-    .dout (fb1_dout)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (fb1_write || fb1_read),
+    .we      (fb1_write),
+    .addr    (fb1_write ? wr_word : fb_rd_addr),
+    .din     (fb_wr_data),
+    .bm      (32'hffff_ffff),
+    .dout    (fb1_dout)
   );
 
   // READ DATA SELECT

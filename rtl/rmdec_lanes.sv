@@ -118,14 +118,29 @@ module rmdec_lanes (
   logic [31:0]      fb_high;
   logic             fb_beat;
   logic             fb_beat_tag;
+  logic             fb_low_clk;
+  logic             fb_high_clk;
 
-  always_ff @(posedge clk) begin
-    if (fb_data_valid && !fb_data_high) begin
-      fb_low <= clamp_channel(fb_rd_data);
-    end
-    if (fb_data_valid && fb_data_high) begin
-      fb_high <= clamp_channel(fb_rd_data);
-    end
+  rmdec_clock_gate u_fb_low_gate (
+    .clk         (clk),
+    .enable      (fb_data_valid & ~fb_data_high),
+    .test_enable (scan_en),
+    .gclk        (fb_low_clk)
+  );
+
+  rmdec_clock_gate u_fb_high_gate (
+    .clk         (clk),
+    .enable      (fb_data_valid & fb_data_high),
+    .test_enable (scan_en),
+    .gclk        (fb_high_clk)
+  );
+
+  always_ff @(posedge fb_low_clk) begin
+    fb_low <= clamp_channel(fb_rd_data);
+  end
+
+  always_ff @(posedge fb_high_clk) begin
+    fb_high <= clamp_channel(fb_rd_data);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -470,23 +470,27 @@ module rmdec_reencoder (
 
   // MEMORIES
   rmdec_sram_256x32 u_re0 (
-    .clk  (clk),
-    .en   (mem_en[0]),
-    .we   (mem_we[0]),
-    .addr (mem_addr[0]),
-    .din  (mem_din[0]),
-    .bm   (out_mask),
-    .dout (mem_dout[0])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (mem_en[0]),
+    .we      (mem_we[0]),
+    .addr    (mem_addr[0]),
+    .din     (mem_din[0]),
+    .bm      (out_mask),
+    .dout    (mem_dout[0])
   );
 
   rmdec_sram_256x32 u_re1 (
-    .clk  (clk),
-    .en   (mem_en[1]),
-    .we   (mem_we[1]),
-    .addr (mem_addr[1]),
-    .din  (mem_din[1]),
-    .bm   (out_mask),
-    .dout (mem_dout[1])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (mem_en[1]),
+    .we      (mem_we[1]),
+    .addr    (mem_addr[1]),
+    .din     (mem_din[1]),
+    .bm      (out_mask),
+    .dout    (mem_dout[1])
   );
 
   // NEXT BUFFERS

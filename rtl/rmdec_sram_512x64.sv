@@ -1,6 +1,8 @@
 // Single-port 512x64 stage memory macro with registered read data.
 module rmdec_sram_512x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -10,6 +12,8 @@ module rmdec_sram_512x64 (
 );
 
   logic [63:0] macro_dout;
+  logic        read_done;                     // macro output changed at the last edge
+  logic        data_clk;
 
   // MACRO
   // Enables are active high. A read is requested only when not writing, so the
@@ -37,7 +41,24 @@ module rmdec_sram_512x64 (
   // READ DATA FLOPS
   // Nothing may sit between the macro pins and these flops, because the
   // clock-to-output of the macro uses most of the cycle at the slow corner.
-  always_ff @(posedge clk) begin
+  // They are clocked only after a read, because the macro output holds between
+  // reads, and the gate delays their clock behind the macro's as the read needs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= en & ~we;
+    end
+  end
+
+  rmdec_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     dout <= macro_dout;
   end
 

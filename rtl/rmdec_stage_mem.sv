@@ -45,6 +45,7 @@ module rmdec_stage_mem (
   logic [7:0]      set_mask;
   logic [7:0][63:0] crossbar;
   logic            data_clk;
+  logic            table_clk;
 
   // BANK CONTROL
   // A write wins over a read. The sequencer never asks for both. Every bank is
@@ -70,83 +71,99 @@ module rmdec_stage_mem (
 
   // BANKS
   rmdec_sram_512x64 u_s0 (
-    .clk  (clk),
-    .en   (bank_en[0]),
-    .we   (bank_we),
-    .addr (bank_addr),
-    .din  (wr_data[0]),
-    .bm   ({64{1'b1}}),
-    .dout (bank_dout[0])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (bank_en[0]),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .din     (wr_data[0]),
+    .bm      ({64{1'b1}}),
+    .dout    (bank_dout[0])
   );
 
   rmdec_sram_512x64 u_s1 (
-    .clk  (clk),
-    .en   (bank_en[1]),
-    .we   (bank_we),
-    .addr (bank_addr),
-    .din  (wr_data[1]),
-    .bm   ({64{1'b1}}),
-    .dout (bank_dout[1])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (bank_en[1]),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .din     (wr_data[1]),
+    .bm      ({64{1'b1}}),
+    .dout    (bank_dout[1])
   );
 
   rmdec_sram_512x64 u_s2 (
-    .clk  (clk),
-    .en   (bank_en[2]),
-    .we   (bank_we),
-    .addr (bank_addr),
-    .din  (wr_data[2]),
-    .bm   ({64{1'b1}}),
-    .dout (bank_dout[2])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (bank_en[2]),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .din     (wr_data[2]),
+    .bm      ({64{1'b1}}),
+    .dout    (bank_dout[2])
   );
 
   rmdec_sram_512x64 u_s3 (
-    .clk  (clk),
-    .en   (bank_en[3]),
-    .we   (bank_we),
-    .addr (bank_addr),
-    .din  (wr_data[3]),
-    .bm   ({64{1'b1}}),
-    .dout (bank_dout[3])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (bank_en[3]),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .din     (wr_data[3]),
+    .bm      ({64{1'b1}}),
+    .dout    (bank_dout[3])
   );
 
   rmdec_sram_512x64 u_s4 (
-    .clk  (clk),
-    .en   (bank_en[4]),
-    .we   (bank_we),
-    .addr (bank_addr),
-    .din  (wr_data[4]),
-    .bm   ({64{1'b1}}),
-    .dout (bank_dout[4])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (bank_en[4]),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .din     (wr_data[4]),
+    .bm      ({64{1'b1}}),
+    .dout    (bank_dout[4])
   );
 
   rmdec_sram_512x64 u_s5 (
-    .clk  (clk),
-    .en   (bank_en[5]),
-    .we   (bank_we),
-    .addr (bank_addr),
-    .din  (wr_data[5]),
-    .bm   ({64{1'b1}}),
-    .dout (bank_dout[5])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (bank_en[5]),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .din     (wr_data[5]),
+    .bm      ({64{1'b1}}),
+    .dout    (bank_dout[5])
   );
 
   rmdec_sram_512x64 u_s6 (
-    .clk  (clk),
-    .en   (bank_en[6]),
-    .we   (bank_we),
-    .addr (bank_addr),
-    .din  (wr_data[6]),
-    .bm   ({64{1'b1}}),
-    .dout (bank_dout[6])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (bank_en[6]),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .din     (wr_data[6]),
+    .bm      ({64{1'b1}}),
+    .dout    (bank_dout[6])
   );
 
   rmdec_sram_512x64 u_s7 (
-    .clk  (clk),
-    .en   (bank_en[7]),
-    .we   (bank_we),
-    .addr (bank_addr),
-    .din  (wr_data[7]),
-    .bm   ({64{1'b1}}),
-    .dout (bank_dout[7])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (bank_en[7]),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .din     (wr_data[7]),
+    .bm      ({64{1'b1}}),
+    .dout    (bank_dout[7])
   );
 
   // READ TRACKING
@@ -193,7 +210,15 @@ module rmdec_stage_mem (
   assign mask_load = !prune_done && pass_start && pass_src == SRC_BANK && pass_level >= 4'd3 && pass_level <= 4'd9;
   assign read_banks = mask_load ? next_mask : read_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The table loads only at prunes and pass starts, both from flops.
+  rmdec_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (prune_done | pass_start),
+    .test_enable (scan_en),
+    .gclk        (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 8; p++) begin
         for (int l = 0; l < 8; l++) begin
