@@ -198,10 +198,15 @@ module rmdec_stage_mem (
     end
   end
 
+  // Levels 3 to 9 only, so that the level 10 column stays unused.
   always_comb begin
     next_mask = 8'd0;
     for (int p = 0; p < 8; p++) begin
-      next_mask[ptr[p][3'(pass_level - 4'd3)]] = 1'b1;
+      for (int l = 0; l < 7; l++) begin
+        if (pass_level == 4'(l + 3)) begin
+          next_mask[ptr[p][l]] = 1'b1;
+        end
+      end
     end
   end
 
