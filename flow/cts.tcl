@@ -44,18 +44,29 @@ foreach pin $sram_clock_pins {
   set choice "NULL"
   set best 0
   set uses [dict create]
+  # Read data flops behind a clock gate are followed up through the gate, and the
+  # SRAM is hung no lower than the gate's clock input, because a gated SRAM clock
+  # would drop its writes.
   foreach flop [dict get $read_flops $macro] {
     set net [[$flop findITerm CLK] getNet]
-    for {set level 0} {$level < $sram_clock_lead && $net ne "NULL"} {incr level} {
+    set chain [list $net]
+    set above_gate 0
+    while {$net ne "NULL"} {
       set up "NULL"
       foreach driver [$net getITerms] {
         if {![$driver isOutputSignal]} { continue }
         set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" && [[$driver getInst] findITerm GATE] ne "NULL"} {
+          set input [[$driver getInst] findITerm CLK]
+          set above_gate [llength $chain]
+        }
         if {$input ne "NULL"} { set up [$input getNet] }
       }
       set net $up
+      if {$net ne "NULL"} { lappend chain $net }
     }
-    if {$net ne "NULL"} { dict incr uses $net }
+    set level [expr {max($sram_clock_lead, $above_gate)}]
+    if {$level < [llength $chain]} { dict incr uses [lindex $chain $level] }
   }
   dict for {net count} $uses {
     set fanout [llength [$net getITerms]]
