@@ -95,6 +95,20 @@ report_worst_slack -min
 
 # REPAIR
 repair_design
+
+# TEST NETS
+# The tree builder moves each clock gate to its registers, and the placer,
+# which does not see clock nets, may have left a gate far from them (an SRAM
+# wrapper's read data gate sat next to its enable flop, 1.2 mm off). The gate's
+# scan_en input then ends a long wire, which the case analysis hides from the
+# repair above, so the test nets are repaired with the case analysis lifted,
+# as at placement.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
