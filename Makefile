@@ -104,6 +104,19 @@ power-workload:
 	grep -q '^PROBE cycles [0-9]' $(POWER)/workload.log || { echo "power-workload: no probe counts"; exit 1; }
 	grep -E '^FIGURE codeword_cycles|^PROBE (cycles|bank)' $(POWER)/workload.log
 
+# HOLD MARGIN
+# What the flow's hold margin costs: the clock tree stage's hold buffers taken out and hold
+# repaired again at each margin, one session a margin, from the same database.
+HOLD_MARGINS ?= 0.00 0.03 0.05 0.10
+.PHONY: hold-margin
+hold-margin: $(BUILD)/cts/cts.def
+	mkdir -p $(BUILD)/hold_margin
+	for margin in $(HOLD_MARGINS); do \
+	  RMDEC_HOLD_MARGIN=$$margin $(FLOW_ENV) $(call PNR,$(BUILD)/hold_margin/$$margin.log) scripts/hold_margin.tcl > /dev/null \
+	    || { tail -30 $(BUILD)/hold_margin/$$margin.log; exit 1; }; \
+	  grep -h '^hold_margin: margin' $(BUILD)/hold_margin/$$margin.log || { echo "hold-margin: no figure for $$margin"; exit 1; }; \
+	done
+
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
 
