@@ -181,8 +181,91 @@ proc nearest_clock {x y} {
   return $clock
 }
 
+# SET PLACEMENT
+# A set is packed on legal sites of three rows around its site, four cells a
+# row side by side, and held there (FIRM): left to the legalizer, a set in a
+# crowded region moved 14 um and left a row point 103 um from any set (run 15).
+# A set that would leave its rows or touch a halo or blockage is moved to
+# the nearest site where it fits, or else left to the legalizer, and counted.
+set row_by_y [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_by_y [$box yMin] $row
+}
+proc row_at {x y} {
+  if {![dict exists $::row_by_y $y]} { return "NULL" }
+  foreach row [dict get $::row_by_y $y] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax]} { return $row }
+  }
+  return "NULL"
+}
+proc fit_set {members x y} {
+  set base [expr {$y - $::row_height_dbu / 2}]
+  set places {}
+  for {set first 0} {$first < [llength $members]} {incr first 4} {
+    set group [lrange $members $first [expr {$first + 3}]]
+    set row_y [expr {$base + ($first / 4 - 1) * $::row_height_dbu}]
+    set width 0
+    foreach inst $group { incr width [[$inst getMaster] getWidth] }
+    set row [row_at $x $row_y]
+    if {$row eq "NULL"} { break }
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set left [expr {[$box xMin] + round(($x - $width / 2.0 - [$box xMin]) / double($site)) * $site}]
+    if {$left < [$box xMin] || $left + $width > [$box xMax]} { break }
+    set blocked 0
+    foreach inst $group {
+      set right [expr {$left + [[$inst getMaster] getWidth]}]
+      foreach keepout $::keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$left < $x1 && $right > $x0 && $row_y < $y1 && $row_y + $::row_height_dbu > $y0} { set blocked 1 }
+      }
+      lappend places [list $inst $left $row_y [$row getOrient]]
+      set left $right
+    }
+    if {$blocked} { return {} }
+  }
+  if {[llength $places] == [llength $members]} { return $places }
+  return {}
+}
+proc place_set {members x y} {
+  foreach shift $::set_shifts {
+    lassign $shift dx dy
+    set places [fit_set $members [expr {$x + $dx}] [expr {$y + $dy}]]
+    if {[llength $places]} {
+      foreach place $places {
+        lassign $place inst px py orient
+        $inst setOrient $orient
+        $inst setLocation $px $py
+        $inst setPlacementStatus FIRM
+      }
+      return 1
+    }
+  }
+  set k 0
+  foreach inst $members {
+    $inst setLocation [expr {$x + ($k % 4) * $::pitch}] [expr {$y + ($k / 4 - 1) * $::row_height_dbu}]
+    $inst setPlacementStatus PLACED
+    incr k
+  }
+  return 0
+}
+
+# A set that does not fit at its site is tried at nearby sites, nearest
+# first: up to 15 um along the rows and two rows up or down.
+set set_shifts {}
+foreach dx {0 -3 3 -6 6 -9 9 -12 12 -15 15} {
+  foreach rows {0 -1 1 -2 2} {
+    lappend set_shifts [list [expr {round($dx * $dbu)}] [expr {$rows * round($row_height * $dbu)}] [expr {hypot($dx, $rows * $row_height)}]]
+  }
+}
+set set_shifts [lsort -real -index 2 $set_shifts]
+
 # SETS
 set scan_enable [[$block findBTerm scan_en] getNet]
+set fixed_sets 0
+set loose_sets 0
 set pitch [expr {round(6.0 * $dbu)}]
 set row_height_dbu [expr {round($row_height * $dbu)}]
 file mkdir $build_dir/spares
@@ -215,12 +298,9 @@ foreach site $sites {
     lappend members $inst
     incr k
   }
-  set k 0
+  if {[place_set $members $x $y]} { incr fixed_sets } else { incr loose_sets }
   foreach inst $members {
-    $inst setLocation [expr {$x + ($k % 4) * $pitch}] [expr {$y + ($k / 4 - 1) * $row_height_dbu}]
-    $inst setPlacementStatus PLACED
     if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} { set_dont_touch [$inst getName] }
-    incr k
   }
   puts $record [format "%d %.2f %.2f" $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr index
@@ -230,6 +310,7 @@ set spare_area 0.0
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}] }
 }
+puts "spares: $fixed_sets sets packed on legal sites and held, $loose_sets left to the legalizer"
 puts [format "spares: %d sets, %.0f um2, %.2f%% of %.0f um2 of cells, reach %.1f um" \
   $index $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area [expr {$far / $dbu}]]
 global_connect
