@@ -174,6 +174,21 @@ Bank traffic is single-port: a cycle is a read cycle or a write cycle for all
 banks. Writes of completed words are queued and take the next cycle with no
 read pending.
 
+Each bank has a registered enable of its own. A write enables all eight banks.
+A read enables only the banks in the read mask: the banks that some path's
+pointer names at the pass's level, loaded at the pass's start (levels 3 to 9;
+the first read of a pass, which may come in the start cycle, takes the mask
+being loaded). A bank outside the mask is not clocked for the read, and its
+wrapper keeps the last word it read, which no path then selects. This takes
+the stage banks from 24.92 mW to 18.92 mW on the bench workload (run 15).
+
+Each SRAM wrapper clocks its read data flops through a clock gate that opens
+one cycle after a read, since the macro's outputs hold between reads. The gate
+delays these flops' clock behind the macro's, as the read path needs, and the
+layout hangs each macro's clock pin on the tree above that gate. The pointer
+table is clocked only on prunes and pass starts, and the lanes' two frame
+buffer words only when their half arrives, each through a gate of its own.
+
 Re-encoder
 ~~~~~~~~~~
 
