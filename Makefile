@@ -219,16 +219,34 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	touch $@
 
 # OWN CHECKS
-# The leaf engine's unit bench, the four-state reset check, the routed layout's figures, and
-# the floorplan check with its own test on doctored copies.
+# The unit benches of the leaf engine, the SRAM wrappers and the stage memory, the four-state
+# reset check, the routed layout's figures, and the floorplan check with its own test on
+# doctored copies.
 UNIT := $(BUILD)/unit
+UNIT_MACROS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v) \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+UNIT_FHT := tb/rmdec_fht_engine_tb.sv rtl/rmdec_fht_engine.sv rtl/rmdec_clock_gate.sv tb/models/sg13g2_slgcp_1.v
+UNIT_SRAM := tb/rmdec_sram_wrapper_tb.sv rtl/rmdec_sram_512x64.sv rtl/rmdec_sram_256x32.sv rtl/rmdec_clock_gate.sv \
+             tb/models/sg13g2_slgcp_1.v $(UNIT_MACROS)
+UNIT_STAGE := tb/rmdec_stage_mem_tb.sv rtl/rmdec_stage_mem.sv rtl/rmdec_sram_512x64.sv rtl/rmdec_clock_gate.sv \
+              tb/models/sg13g2_slgcp_1.v $(UNIT_MACROS)
+unit_bench = verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(1) -Mdir $(UNIT)/$(1) -o tb $(2) \
+               > $(UNIT)/$(1)_build.log 2>&1 || { tail -30 $(UNIT)/$(1)_build.log; exit 1; }; \
+             $(UNIT)/$(1)/tb +seed=1 +verilator+rand+reset+2 > $(UNIT)/$(1).log 2>&1 || true; \
+             grep -v '^- ' $(UNIT)/$(1).log | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $(UNIT)/$(1).log; exit 1; }; \
+             echo "pass  $(1)"
 unit:
 	mkdir -p $(UNIT)
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module rmdec_fht_engine_tb -Mdir $(UNIT)/obj -o tb \
-	  tb/rmdec_fht_engine_tb.sv rtl/rmdec_fht_engine.sv rtl/rmdec_clock_gate.sv tb/models/sg13g2_slgcp_1.v > $(UNIT)/build.log 2>&1 \
-	  || { tail -30 $(UNIT)/build.log; exit 1; }
-	$(UNIT)/obj/tb +seed=1 +verilator+rand+reset+2 > $(UNIT)/run.log 2>&1 || true
-	grep -v '^- ' $(UNIT)/run.log | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $(UNIT)/run.log; exit 1; }
+	$(call unit_bench,rmdec_fht_engine_tb,$(UNIT_FHT))
+	$(call unit_bench,rmdec_sram_wrapper_tb,$(UNIT_SRAM))
+	$(call unit_bench,rmdec_stage_mem_tb,$(UNIT_STAGE))
+
+# The wrapper and stage memory benches on mutants of a copy of the RTL, each of which must fail
+# them, and on the RTL itself, which must pass.
+.PHONY: test-unit-mutants
+test-unit-mutants:
+	python3 tests/unit/test_unit_mutants.py --out $(BUILD)/unit_mutants --threads $(THREADS) \
+	  --bench rmdec_sram_wrapper_tb $(UNIT_SRAM) --bench rmdec_stage_mem_tb $(UNIT_STAGE)
 
 xcheck:
 	scripts/xcheck.sh 1
@@ -272,6 +290,7 @@ check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage$(CI_MUTANTS) --out build/signoff/ci_function
 	python3 model/test_model.py
 	$(MAKE) unit
+	$(MAKE) test-unit-mutants
 	$(MAKE) xcheck
 	$(MAKE) final
 	$(MAKE) check-final
