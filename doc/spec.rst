@@ -486,7 +486,10 @@ Floorplan
 The outline is a 1.5:1 rectangle, wider than tall, with a core of (standard-cell
 area + SRAM area) / 0.62, taken after the scan swap and with the spares, before
 the clock tree and repair. The eight banks ring the lane array with every pin
-edge facing it.
+edge facing it. The core was derived at the RTL freeze (commit 7ae0752) as
+6,100 sites by 516 rows, 2928.0 x 1950.5 um, and is held at that size since:
+release 1.1's RTL derives 2932.8 x 1954.3 um and starts at 62.3% in the held
+core.
 
 - S0, S1 and S2 along the north edge (R0, pins down), S3, S4 and S5 along the
   south edge (MX, pins up), flush with the core edge, with routing channels of at

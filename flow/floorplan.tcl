@@ -39,10 +39,14 @@ foreach inst [$block getInsts] {
 }
 set spare_area [expr {$spare_share * $cell_area}]
 set core_area [expr {($cell_area + $spare_area + $sram_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-puts [format "floorplan: cells %.0f um2 (%d flops as scan), spares %.0f, SRAM %.0f, core %.1f x %.1f um" \
-  $cell_area $flop_count $spare_area $sram_area $core_width $core_height]
+set derived_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
+set derived_height [expr {$row_height * round($core_area / $derived_width / $row_height)}]
+set core_width [expr {$site_width * $frozen_core_sites}]
+set core_height [expr {$row_height * $frozen_core_rows}]
+puts [format "floorplan: cells %.0f um2 (%d flops as scan), spares %.0f, SRAM %.0f, derived core %.1f x %.1f um" \
+  $cell_area $flop_count $spare_area $sram_area $derived_width $derived_height]
+puts [format "floorplan: frozen core %.1f x %.1f um, starting utilization %.1f%%" \
+  $core_width $core_height [expr {100.0 * ($cell_area + $spare_area + $sram_area) / ($core_width * $core_height)}]]
 
 # OUTLINE AND ROWS
 set core_llx $die_margin_x

@@ -7,6 +7,11 @@ set die_margin_y 11.34
 set row_height 3.78
 set site_width 0.48
 
+# The outline was derived from the frozen RTL (commit 7ae0752) and is held
+# since, in sites and rows, so that a later RTL change keeps the die area.
+set frozen_core_sites 6100
+set frozen_core_rows 516
+
 # MACROS
 set macro_halo 40.0
 set channel_min 50.0
