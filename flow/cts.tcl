@@ -43,7 +43,7 @@ foreach pin $sram_clock_pins {
   set macro [[$pin getInst] getName]
   set choice "NULL"
   set best 0
-  set uses [dict create]
+  set chains {}
   # Read data flops behind a clock gate are followed up through the gate, and the
   # SRAM is hung no lower than the gate's clock input, because a gated SRAM clock
   # would drop its writes.
@@ -65,15 +65,24 @@ foreach pin $sram_clock_pins {
       set net $up
       if {$net ne "NULL"} { lappend chain $net }
     }
-    set level [expr {max($sram_clock_lead, $above_gate)}]
-    if {$level < [llength $chain]} { dict incr uses [lindex $chain $level] }
+    lappend chains [list $chain [expr {max($sram_clock_lead, $above_gate)}]]
   }
-  dict for {net count} $uses {
-    set fanout [llength [$net getITerms]]
-    if {$fanout <= $cts_cluster_size && $count > $best} {
-      set choice $net
-      set best $count
+  # Where every net at that level is full, the SRAM goes one level further up.
+  for {set extra 0} {$extra < 4 && $choice eq "NULL"} {incr extra} {
+    set uses [dict create]
+    foreach entry $chains {
+      lassign $entry chain level
+      incr level $extra
+      if {$level < [llength $chain]} { dict incr uses [lindex $chain $level] }
     }
+    dict for {net count} $uses {
+      set fanout [llength [$net getITerms]]
+      if {$fanout <= $cts_cluster_size && $count > $best} {
+        set choice $net
+        set best $count
+      }
+    }
+    if {$choice ne "NULL" && $extra > 0} { puts "cts: $macro hung $extra level(s) higher, the nets below are full" }
   }
   if {$choice eq "NULL"} { error "cts: no clock net with room ahead of the read data flops of $macro" }
   $pin connect $choice
