@@ -65,6 +65,29 @@ report_tns -min
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# SRAM INPUT DRIVERS
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $sram_input_slew} { continue }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} { error "route: [get_full_name $pin] has [llength $driver] drivers" }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    # A hold delay cell or a gate gets a buffer beside the SRAM instead.
+    if {![dict exists $larger_driver $master]} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name sram_input -net_name sram_input
+      puts "route: [get_full_name $pin] at [format %.3f $slew] ns, buffer after [get_full_name $cell] $master"
+      continue
+    }
+    replace_cell [get_full_name $cell] [dict get $larger_driver $master]
+    puts "route: [get_full_name $pin] at [format %.3f $slew] ns, [get_full_name $cell] $master to [dict get $larger_driver $master]"
+  }
+}
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt} message]} {
   write_db $out_dir/global_route_overflow.odb

@@ -6,6 +6,14 @@ set congestion_iterations 100
 # REPAIR AT GLOBAL ROUTE
 set setup_margin 0.05
 set hold_margin 0.10
+# The SRAM inputs allow 0.595 ns at the slow corner, and the sign-off's
+# extraction read one of them 1 ps over a slew that the estimate passed, so
+# their buffer and inverter drivers are sized up from three quarters of it.
+set sram_input_slew 0.45
+set larger_driver {
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8
+}
 
 # ANTENNAS AND FILL
 set diode_cell sg13g2_antennanp
