@@ -70,10 +70,13 @@ def free_spot(layout, top, layer, size):
     half = round(size / layout.dbu / 2)
     space = (db.Region(area) - used.sized(200)).sized(-half)
     assert not space.is_empty(), f"no free spot for {layer}"
-    centre = next(space.each()).bbox().center()
-    box = db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
-    assert not used.interacting(db.Region(box)).count()
-    return box
+    # A polygon's box centre can lie outside a concave polygon; its corners never do.
+    for polygon in space.each():
+        centre = next(polygon.each_point_hull())
+        box = db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
+        if not used.interacting(db.Region(box)).count():
+            return box
+    raise AssertionError(f"no free square of {size} um for {layer}")
 
 
 def logic_instance(top):
