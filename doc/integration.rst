@@ -4,8 +4,8 @@ Integration notes
 Pileus-RMDEC is delivered as one hardened block, ``rmdec``, with its GDS, LEF,
 Liberty at the three corners, the final netlist, SPEF and the SDC of each
 mode. These notes are for the chip team that places it. The figures are those
-of run 10, the revision A base (rebuilt unchanged and signed off again in run
-12), unless a revision B figure is named.
+of release 1.1's revision A (run 15), unless a revision B figure is named.
+Release 1.0's views (run 12) differ in the figures below, not in the ports.
 
 Placement and pins
 ------------------
@@ -81,8 +81,8 @@ IR reports                          ``reports/ir.txt``, ``reports/ir_<rail>.csv`
 The models were written one corner per session, from the functional SDC
 without its driving cells, and read back in a top of one instance with the
 port budgets below (``make views-readback``). At every port held by a clock
-the model reads at most 5 ps better than the block's own flat timing and up
-to 0.11 ns worse at the slow corner, most on outputs, where the model cannot
+the model reads no better than the block's own flat timing and up to 0.07 ns
+worse, most on outputs, where the model cannot
 remove the clock-path pessimism between the launching register and the
 reference register. The models' clock-to-output arcs carry no OCV derate:
 the chip's timing must apply the cell derates to the block too, or its
@@ -90,8 +90,8 @@ outputs read up to 0.1 ns optimistic.
 
 The views, the SPEF and our reports use the cell models that the sign-off
 times with (the flow platform's copies, revision 0.1.3). The kit's own
-revision 0.1.4 is slower: with it the block keeps 0.570 ns of setup slack at
-the slow corner and 0.053 ns of hold slack at the fast corner
+revision 0.1.4 is slower: with it the block keeps 0.906 ns of setup slack at
+the slow corner and 0.057 ns of hold slack at the fast corner
 (``make timing-reports CELL_LIBRARY=kit REPORTS=...``), so a chip timed with
 the kit's newer models should take its block views built the same way. The
 typical SPEF is the open extractor's on the final DEF, the same file as the
@@ -107,7 +107,11 @@ and within 14 ps on the 20 worst hold endpoints at the fast corner
 against a reference pin are the exception: our timer reads them up to 67 ps
 (hold, message outputs) and 154 ps (setup, ``llr_ready`` in revision B) more
 pessimistic than the sign-off, because it takes another clock arrival of the
-reference pin. The models carry no port budget and are not affected.
+reference pin. The models carry no port budget and are not affected. On
+release 1.1's layout the hold endpoints still agree within 14 ps, but 12 setup
+endpoints read 28 to 30 ps more optimistic in our timer than in the sign-off,
+whose figures stand (run 15). The difference builds up in the top stages of
+the ``clk`` tree and is not fully explained.
 
 Clock tree
 ----------
@@ -116,18 +120,20 @@ From ``make clock-tree``, functional mode, with each mode SDC's buf_4 driver
 on the clock ports (it adds about 0.15 ns at the slow corner). Insertion
 delay in ns:
 
-================  =====================  ==================  ===================
-Corner            ``clk`` flops, mean    ``clk`` SRAMs,      ``hclk`` flops,
-                  (min to max)           mean                mean (skew)
-================  =====================  ==================  ===================
-slow_1p08V_125C   2.132 (2.053 to 2.246)  1.790              0.457 (0.025)
-typ_1p20V_25C     1.344 (1.289 to 1.404)  1.126              0.288 (0.017)
-fast_1p32V_m40C   0.870 (0.829 to 0.906)  0.727              0.193 (0.013)
-================  =====================  ==================  ===================
+================  =======================  ==================  ===================
+Corner            ``clk`` flops, mean      ``clk`` SRAMs,      ``hclk`` flops,
+                  (min to max)             mean                mean (skew)
+================  =======================  ==================  ===================
+slow_1p08V_125C   1.943 (1.834 to 2.129)   1.319               0.526 (0.019)
+typ_1p20V_25C     1.248 (1.174 to 1.349)   0.857               0.334 (0.014)
+fast_1p32V_m40C   0.831 (0.782 to 0.883)   0.575               0.222 (0.011)
+================  =======================  ==================  ===================
 
 The SRAM clock pins are clocked earlier than the flops by design, so that the
-read data reaches its capture flops in time. The sign-off's mean clock
-arrival of ``clk`` is 2.112, 1.343 and 0.896 ns at the three corners: the
+read data reaches its capture flops in time. Since release 1.1 each SRAM hangs
+above the clock gate of its read data flops, which puts it about 0.4 ns ahead
+of the flops' mean at the typical corner. The sign-off's mean clock
+arrival of ``clk`` is 1.912, 1.248 and 0.864 ns at the three corners: the
 difference at the slow and fast corners comes from the SPEF's resistance
 factors above.
 
@@ -136,42 +142,45 @@ pins of each group (the falling edge is faster everywhere):
 
 ================  ==============  ==============  ==============  ==============  ==============
 Corner            ``clk`` flops   clock gates     SRAMs           whole ``clk``   ``hclk`` flops
-                  (18,005)        (117)           (12)            network         (118)
+                  (18,014)        (132)           (12)            network         (129)
 ================  ==============  ==============  ==============  ==============  ==============
-slow_1p08V_125C   115.1 / 70.5    148.4 / 81.6    201.5 / 150.9   201.5 / 69.9    43.6 / 41.6
-typ_1p20V_25C     73.9 / 45.7     102.7 / 53.9    129.0 / 97.2    129.0 / 45.0    28.2 / 26.8
-fast_1p32V_m40C   48.2 / 30.3     72.9 / 36.7     84.1 / 64.2     91.0 / 29.8     19.1 / 18.2
+slow_1p08V_125C   100.1 / 64.9    181.1 / 60.7    123.3 / 79.8    201.9 / 65.6    37.1 / 34.2
+typ_1p20V_25C     64.2 / 42.0     124.2 / 39.9    81.6 / 51.4     124.5 / 42.3    24.7 / 22.4
+fast_1p32V_m40C   41.9 / 28.0     86.7 / 27.2     55.9 / 34.1     92.7 / 28.1     17.3 / 15.4
 ================  ==============  ==============  ==============  ==============  ==============
 
-The sign-off's clock check gives 73.9 ps at the typical corner
-(``clock_slew_ps``, run 12) against its limit of 150 ps, the same as our
-worst flop clock pin. The worst flop is ``u_reencoder.hold_u[137]`` on a
-buf_2 leaf behind a clock gate, at (2444.6, 589.7) um. The SRAMs' clock pins
-are the slowest sinks, with S0 the worst at the die's west edge, driven by a
-buf_8 of the tree's seventh level. Each table also names the worst pin of
-every group with its net, driver and place. Shift mode gives the same
-figures.
+The sign-off's clock check gives 63.9 ps at the typical corner
+(``clock_slew_ps``, run 15) against its limit of 150 ps, within 0.3 ps of our
+worst flop clock pin. The worst flop is ``u_stage_mem.ptr[148]``, in the
+pointer table behind its clock gate, on a buf_2 leaf at (1281.1, 774.9) um.
+The worst clock gate input is ``u_leaf_direct.u_reduce_gate`` on a buf_16
+leaf net, and the worst SRAM clock pin is RE1's, which hangs one level higher
+on the tree than the other SRAMs because the nets below were full. Each
+table also names the worst pin of every group with its net, driver and place.
+Shift mode gives the same figures.
 
 Supplies
 --------
 
 The supply pins are the 26 TopMetal2 stripes of each of VDD and VSS. The
 sign-off takes the static drop with ideal supplies at those pins, on the
-bench workload at 125 MHz (62.6 mW): the worst drop is 0.66 mV (0.055%) on
-VDD, at S7, and 0.62 mV (0.051%) on VSS, in both revisions (run 12). The block
-therefore uses about 0.06 of the 3% of each rail, and the chip's grid has the
-rest of the 3%, since the drops of the two levels add. ``make ir-reports``
-repeats the analysis at a stated activity of 0.1 on every net (198 mW, about
-three times the workload's power) and lists the worst place of each rail and
-the pins assumed: 6.9 mV (0.57%) on VDD by S7 and 5.5 mV (0.45%) on VSS, for
-both revisions. The block carries no metal fill, and the density rules were
-not run on it: the chip's fill must cover it.
+bench workload at 125 MHz (51.7 mW): the worst drop is 0.82 mV (0.07%) on
+VDD and 0.96 mV (0.08%) on VSS, both in the register block under the AHB pins
+(run 15; release 1.0: 0.66 mV and 0.62 mV). The block therefore uses about
+0.1 of the 3% of each rail, and the chip's grid has the rest of the 3%, since
+the drops of the two levels add. ``make ir-reports`` repeats the analysis at a
+stated activity of 0.1 on every net (200 mW, about four times the workload's
+power) and lists the worst place of each rail and the pins assumed: 6.9 mV
+(0.57%) on VDD by S7 and 9.3 mV (0.77%) on VSS beside S7. The block carries
+no metal fill, and the density rules were not run on it: the chip's fill
+must cover it.
 
 Revision B
 ----------
 
 Revision B is revision A's layout with 77 spare cells rewired by a metal-only
-ECO; both are signed off (run 12). Its views and reports are built by
+ECO; both are signed off (run 15 for release 1.1, run 12 for release 1.0). Its
+views and reports are built by
 ``make revb-views`` and ``make revb-reports`` under ``build/revb``. Its
 differences at the ports are in the interface specification (Revision B): the
 LLR source must act on ``llr_ready`` of the cycle before, ready falls with
@@ -180,9 +189,9 @@ The TIE change awaits the customer's approval; revision B with the LLR change
 alone is built by the same flow (``eco/README.rst``). Its base layers equal
 revision A's (``make xor``), so the same masks below Metal1 serve both, and
 only the metal and via masks differ. Its port budgets, clock insertion delays
-and slews (within 0.5 ps at each corner), supply pins and IR figures are revision
-A's. At the slow corner the ``llr_ready`` output keeps 0.87 ns of its budget
-in the sign-off (1.11 ns in revision A), since the ready flop now
-also feeds the flop that holds ready of the cycle before. Revision B leaves
-3,440 spare cells for later changes, listed by cell and by region in
-``scripts/spares_revb.txt``.
+and slews (within 0.5 ps at each corner), supply pins and IR figures are
+revision A's. At the slow corner the
+``llr_ready`` output keeps 1.40 ns of its budget in the sign-off (1.45 ns in
+revision A), since the ready flop now also feeds the flop that holds ready of
+the cycle before. Revision B leaves 3,371 spare cells for later changes,
+listed by cell and by region in ``scripts/spares_revb.txt``.

@@ -615,8 +615,9 @@ Register                    Change                 Clock  Reset
 ``u_ingest.beat_q``,        take on                clk    core reset; the entries have
 skid clock-gate enables     ``ready_prev_q``              none
 ``u_cdc.tie_hold``          new: the tie flag,     clk    fabric reset in the core
-                            loaded by              (un-   (as ``metric_hold``)
-                            ``cw_done_d``          gated)
+                            loaded by                     (as ``metric_hold``)
+                            ``cw_done_d`` on the
+                            ungated clock
 ``u_ahb_regs.tie_q``        new: STATUS bit 4      hclk   ``hresetn``
 ``u_ahb_regs.hrdata_q[4]``  reads TIE for STATUS   hclk   ``hresetn``
 ==========================  =====================  =====  ============================

@@ -37,6 +37,11 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
 13   release 1.0.1: extra DRC     sign-off    +0.81    0.00   +0.07       0       0 (extra rules: 0)     2.38
      rules, timer correlation,    (both)
      reset check (same layouts)
+14   power analysis of release    analysis    -        -      -           -       -                      -
+     1.0 (no layout change)
+15   release 1.1: per-bank SRAM   sign-off    +1.01    0.00   +0.08       0       0 (sign-off DRC: 0)    2.42
+     enables, 15 clock gates,     (both)
+     held core (51.72 mW)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
@@ -50,3 +55,5 @@ share one layout: the flow rebuilt after run 06's stopped sign-off run gives
 the same final DEF up to the fill cells' supply connections. Run 12 rebuilt
 run 10's layout from a clean clone (the same final DEF, byte for byte) and
 judged it with revision B; both columns are the same to the figures shown.
+Run 15 is the release run of release 1.1 (6,048 tie cells); the trial layouts
+before it, each stopped at the fault that its record lists, have no row.

@@ -5,14 +5,13 @@ m from 6 to 10 and r up to 3, in IHP SG13G2. It keeps 8 paths, decodes by
 recursive Plotkin splitting with 64 split/merge lanes, three 32-point
 Hadamard-transform leaf engines and a 16-to-8 pruner, and runs at 125 MHz on
 its core clock with an AHB-Lite register block on a 100 MHz fabric clock.
-It is one flat block of about 119,000 synthesized cells and twelve SRAMs.
+It is one flat block of about 119,500 synthesized cells and twelve SRAMs.
 
 ![Routed layout of rmdec](doc/images/rmdec_layout.png)
 
-The picture is the routed layout of run 10, the revision A base (run 12
-rebuilt it unchanged; revision B differs from it only in the metal of 204
-nets and has no picture of its own), with its
-Metal4 (upright) and Metal5 wires, drawn by `make picture`. The eight stage banks ring the lanes,
+The picture is the routed layout of release 1.1's revision A (run 15;
+revision B differs from it only in metal and has no picture of its own),
+with its Metal4 (upright) and Metal5 wires, drawn by `make picture`. The eight stage banks ring the lanes,
 the frame buffers sit at the west end by the LLR port and the re-encoder
 memories at the east end by the message port.
 
@@ -31,7 +30,9 @@ fixed in the floorplan from then on:
 
 A later RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit. The derivation is in `doc/spec.rst`
-(Floorplan).
+(Floorplan). Release 1.1 changed the RTL for power, each commit naming the
+power figure behind it, and the floorplan holds the frozen core of 6,100
+sites by 516 rows.
 
 ## Release 1.0
 
@@ -82,32 +83,56 @@ and 31 for revision B, the record compared on both). The commits after it add
 records and documents, and the power analysis of the next stepping (run 14),
 which changes no input of either layout or of the sign-off's configurations.
 
+## Release 1.1
+
+Release 1.1 is commit c1f0ee0, the next stepping's power recovery (run 15,
+`runs/r15-release-1.1.rst`, after the analysis of run 14). Each stage bank now
+has an enable of its own, high on writes and on the reads that some path
+selects, and 15 new clock gates hold the SRAM wrappers' read data flops, the
+pointer table and the lanes' frame buffer words. The sign-off's power check
+reads 51.72 mW on the bench workload, 17.4% below release 1.0's 62.63 mW and
+under the goal of 56.3 mW, with every other target held. Revision B is the same
+ECO mapped onto the new base's spares.
+
+From a clean clone of db70003, `make signoff SIGNOFF_FLAGS=--record` rebuilt
+both layouts and gave SIGNOFF PASS on both configurations (29 checks passed for
+revision A and 30 for revision B), with the XOR empty and our own checks
+passing up to the XOR's own test, whose helper picked a Metal2 spot that was
+not free in the new layout. Commit c1f0ee0 fixes that test alone, and in the
+same clone at c1f0ee0 the XOR test passed, with no stage rebuilt. The timer
+correlation that `make signoff` runs next failed: our timer reads 12 setup
+endpoints 28 to 30 ps more optimistic than the sign-off, over its 20 ps bar
+(open, below). Commit c1f0ee0 is release 1.1; it
+changes no input of either layout or of the sign-off's configurations from
+db70003, and the commits after it add records and documents only. Release 1.0
+still builds from its commit 6693df7; its figures stay in the table below.
+
 ## Targets and results
 
-Every figure is from run 12 (commit 6693df7) unless named otherwise; run 13
-(release 1.0.1, commit 7beebfd) rebuilt the same layouts and gave the same
-sign-off figures. Setup is
-at the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV
-and the sign-off's extracted parasitics.
+Release 1.0's figures are from run 12 (commit 6693df7; run 13 rebuilt the same
+layouts at 7beebfd), release 1.1's from run 15 (commits db70003 and c1f0ee0). Setup is at the
+slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV and the
+sign-off's extracted parasitics. Where one figure stands for both revisions of
+a release, the sign-off gave the same for each.
 
-| Target | Limit | Revision A | Revision B | Source |
-|---|---|---|---|---|
-| Core clock, setup | 8.0 ns | +0.813 ns slack | +0.813 ns slack; new paths +1.835 ns or more | sign-off slack check; ECO stage report |
-| Hold | 50 ps uncertainty | +0.074 ns slack | +0.074 ns slack; new paths +0.179 ns or more | sign-off slack check; ECO stage report |
-| RM(3,10) codeword | at most 3,000 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check |
-| Size | about 105,000 instances | 118,621 synthesized cells; 6,058 tie cells | 119,198 synthesized cells (its own synthesis); 77 spares rewired, no cell added, removed, moved or resized | sign-off size, frozen and goals checks |
-| Outline | 1.5:1, 62% start | core 2928.0 x 1950.5 um, 62.3%; die 5,817,190 um2 (goal at most 5,818,000) | the same | floorplan check (run 10); sign-off goals |
-| Cell area | - | 2.378 mm2 | 2.378 mm2 | sign-off record |
-| Power | - | 62.63 mW (bench workload, 125 MHz) | 62.63 mW | sign-off power check |
-| Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations, 0 antenna violations, 204 nets rerouted | sign-off routing and antenna checks; ECO stage log |
-| Spares | 2% of cell area, 100 um reach | 2.66%, 96.5 um | 77 used, 3,440 left | floorplan check (run 10); `make spares-report` |
-| Static IR drop | 3% per rail | 0.055% (0.66 mV, VDD at S7), VSS 0.051% | the same | sign-off IR check |
-| DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | sign-off DRC and LVS checks |
-| DRC, the kit's extra rules | clean, no waiver | 0 markers, 862 rules (run 13) | 0 markers, 862 rules (run 13) | sign-off DRC check with `extra_rules` |
-| Clock slew at flops, typical | 150 ps (sign-off) | 73.9 ps | 73.9 ps | sign-off clocks check; `make clock-tree` (run 13) |
-| Base layers | XOR empty | - | empty: 139 layers compared, every one the same | `make xor` |
-| Equivalence | exact | two proofs EQUIVALENT | two proofs EQUIVALENT (ECO netlist against its synthesis from the reset; synthesis against the patched RTL) | `make equivalence`, `make revb-equivalence` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`, 29 passed; `--release`, 30 passed) | SIGNOFF PASS (`--record`, 30 passed; `--release`, 31 passed) | run 12 |
+| Target | Limit | Release 1.0, A | Release 1.0, B | Release 1.1, A | Release 1.1, B | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup | 8.0 ns | +0.813 ns slack | +0.813 ns slack; new paths +1.835 ns or more | +1.014 ns slack | +1.011 ns slack; new paths +1.902 ns or more | sign-off slack check; ECO stage report |
+| Hold | 50 ps uncertainty | +0.074 ns slack | +0.074 ns slack; new paths +0.179 ns or more | +0.080 ns slack | +0.080 ns slack; new paths +0.161 ns or more | sign-off slack check; ECO stage report |
+| RM(3,10) codeword | at most 3,000 cycles | 2,749 cycles | 2,749 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check |
+| Power | at most 56.3 mW from release 1.1 | 62.63 mW (bench workload, 125 MHz) | 62.63 mW | 51.72 mW | 51.72 mW | sign-off power check and goals |
+| Size | about 105,000 instances | 118,621 synthesized cells; 6,058 tie cells | 119,198 synthesized cells (its own synthesis); 77 spares rewired, no cell added, removed, moved or resized | 119,524 synthesized cells; 6,048 tie cells | 120,372 synthesized cells (its own synthesis); 77 spares rewired, no cell added, removed, moved or resized | sign-off size, frozen and goals checks |
+| Outline | 1.5:1, 62% start | core 2928.0 x 1950.5 um, 62.3%; die 5,817,190 um2 (goal at most 5,818,000) | the same | the same core, held; 62.3% | the same | floorplan check; sign-off goals |
+| Cell area | - | 2.378 mm2 | 2.378 mm2 | 2.416 mm2 | 2.416 mm2 | sign-off record |
+| Signal layers | Metal1 to Metal5 | 0 router violations | 0 router violations, 0 antenna violations, 204 nets rerouted | 0 router violations | 0 router violations, 0 antenna violations, 193 nets rerouted | sign-off routing and antenna checks; ECO stage log |
+| Spares | 2% of cell area, 100 um reach | 2.66%, 96.5 um | 77 used, 3,440 left | 2.60%, 96.4 um (333 sets) | 77 used, 3,371 left | floorplan check; `make spares-report` |
+| Static IR drop | 3% per rail | 0.055% (0.66 mV, VDD at S7), VSS 0.051% | the same | 0.07% (0.82 mV, VDD), VSS 0.08% (0.96 mV), both at the register block | the same (0.07%, 0.08%) | sign-off IR check |
+| DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | sign-off DRC and LVS checks |
+| DRC, the kit's extra rules | clean, no waiver | 0 markers, 862 rules (run 13) | 0 markers, 862 rules (run 13) | not run | not run | sign-off DRC check with `extra_rules` |
+| Clock slew at flops, typical | 150 ps (sign-off) | 73.9 ps | 73.9 ps | 63.9 ps | 63.9 ps | sign-off clocks check; `make clock-tree` |
+| Base layers | XOR empty | - | empty: 139 layers compared, every one the same | - | empty: 139 layers compared, every one the same | `make xor` |
+| Equivalence | exact | two proofs EQUIVALENT | two proofs EQUIVALENT (ECO netlist against its synthesis from the reset; synthesis against the patched RTL) | two proofs EQUIVALENT | two proofs EQUIVALENT, as in release 1.0 | `make equivalence`, `make revb-equivalence` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`, 29 passed; `--release`, 30 passed) | SIGNOFF PASS (`--record`, 30 passed; `--release`, 31 passed) | SIGNOFF PASS (`--record`, 29 passed) | SIGNOFF PASS (`--record`, 30 passed) | runs 12 and 15 |
 
 ## Revision B
 
@@ -123,12 +148,22 @@ netlist and merged GDS under `build/revb/layout`. `make xor` compares the GDS
 with revision A's on every base layer, and `make spares-report` lists the
 spares used and left (`scripts/spares_revb.txt`, generated). Run 11's ECO had
 three faults (TIE never cleared, two reset leaves at fanout 9, two ports
-without a buffer); their causes and fixes are in run 12's record.
+without a buffer); their causes and fixes are in run 12's record. On release
+1.1's base the same lists map onto 77 of its spares (run 15). The spare flop
+that holds the tie flag is `spare_124_9` there, and `signoff/rmdec_revb.toml`
+names it in the crossing that qualifies the flag.
 
 ## Status
 
 Closed:
 
+- Release 1.1 (run 15): the power goal of the next stepping, 51.72 mW on the
+  locked workload against at most 56.3 mW, with both revisions signed off on
+  the new base and our own checks passing except the timer correlation
+  (open, below). The two mutants that the power RTL
+  adds, which change power only and which the locked bench cannot see, fail
+  the new unit benches of the SRAM wrappers and the stage memory
+  (`make test-unit-mutants`).
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review
   table (`doc/design_review.rst`, which names the runs that cover R7, R8 and
   S1), the bit-exact model with its schedule model and a revision switch
@@ -153,7 +188,9 @@ Closed:
   session, netlists with and without supply pins, SPEF, SDC of each mode,
   read back in a one-instance top, clock-tree tables), `make timing-reports`
   and `make ir-reports` and their revision B forms (`make revb-reports`), and
-  `doc/integration.rst`.
+  `doc/integration.rst`, built again for release 1.1 from its layouts (run
+  15; the readback passed, the model no better than flat timing and at most
+  0.07 ns worse).
 - Run 13 (release 1.0.1): the kit's extra DRC rules on both revisions
   (0 markers on each, `signoff/rmdec_extra.toml` and
   `signoff/rmdec_revb_extra.toml`); our timer against the sign-off's on release 1.0's layout,
@@ -172,8 +209,11 @@ Closed:
 Open, or not checked:
 
 - The DRC density rules were not run, and the layout has no metal fill.
-- Hold has 74 ps in hand at the fast corner, against the 50 ps uncertainty
-  already in the constraints.
+- Hold has 80 ps in hand at the fast corner in release 1.1 (74 ps in
+  release 1.0), against the 50 ps uncertainty already in the constraints. The
+  flow repairs hold to 0.10 ns at its estimates; release 1.1 has 4,214 hold
+  buffers against 2,683 in release 1.0, and the cause of the difference was
+  not analysed (run 15).
 - Two mutants survive that no port can show: `u_pruner.cand_bits0[23]` bit 7
   (slot 2's rank-0 bits, which only the last RM(3,3) leaf would send out, and
   there candidate 0 always ranks ahead) and `group_count[3]` in
@@ -183,7 +223,10 @@ Open, or not checked:
   equivalence proofs of each mutant against the original did not finish
   (inconclusive after 600 and 1,500 s), so both stay listed misses
   (`runs/r10-revision-a-base.rst`). The sign-off's mutant check passes on
-  both revisions.
+  both revisions. In release 1.1 it numbers them 14 and 107, and it reports
+  two more that the unit benches kill (12 and 105, above). Other mutants that
+  only hold a clock gate or a bank enable open would survive the unit benches
+  too.
 - The sign-off's rtl check is not a full proof (88 of 56,319 compare points
   rest on random cycles); our own equivalence is exact.
 - Our timer reads output ports whose delay is given against a reference pin
@@ -194,9 +237,22 @@ Open, or not checked:
   no port budget and are not affected. Our slow and fast SPEF scale the
   resistance too, where the sign-off scales only the capacitance, which
   leaves up to 14 ps at endpoints and 20 to 26 ps of clock insertion.
+- The timer correlation fails on release 1.1's layout (`make
+  timing-correlation`, run 15): our timer reads 12 of the worst setup endpoints
+  (slot 6 of the message unit and one pruner register) 28 to 30 ps more
+  optimistic than the sign-off, against a bar of 20 ps; hold agrees within
+  14 ps. The difference builds up in the top buf_16 stages of the `clk` tree,
+  where each of our stages is about 10 ps later than the sign-off's, and the
+  capture clock of these paths passes through more of them than the launch
+  clock, through the message slot's clock gate. Leaving the resistance
+  unscaled, as the sign-off does, takes 6 ps off; the rest is not explained.
+  The sign-off's own slack is not affected. Revision B's correlation, run
+  after it, shows the same pattern: -0.8 to +30.3 ps on setup (13 endpoints
+  over 20 ps) and -13.9 to +6.3 ps on hold.
 - The sign-off times with the flow platform's cell models (revision 0.1.3).
-  With the kit's own newer revision 0.1.4 the layout keeps 0.570 ns of setup
-  slack and 0.053 ns of hold slack (run 13, `CELL_LIBRARY=kit`).
+  With the kit's own newer revision 0.1.4 release 1.1's layout keeps 0.906 ns
+  of setup slack and 0.057 ns of hold slack (run 15, `CELL_LIBRARY=kit`;
+  release 1.0: 0.570 and 0.053 ns).
 - Known weaknesses of our own checks: the floorplan check reads special wires
   only as two-point segments and compares TopMetal2 wires with each other, not
   with pin shapes; the scan shift runs at zero delay; the XOR compares texts
@@ -208,19 +264,16 @@ Open, or not checked:
   which the check allows (`tests/xcheck/reset_qualified.tsv`), since the word
   counts only with `msg_valid`; `make ir-reports` uses a stated activity, not
   the bench workload.
-- Power for the next stepping (at most 56.3 mW on the locked workload, every
-  other target held) is not done. Run 14 (`runs/r14-power-analysis.rst`)
-  breaks release 1.0's 62.63 mW down and plans the levers. A first trial of
-  per-bank stage SRAM enables and 15 new clock gates stands on the branch
-  `power-levers` (commit 26bfd1d), not on main: the sign-off's power check
-  gave 51.77 mW on a layout from it, with slack and clocks passing and the
-  electrical check failing on the slew of 7 clock-gate test-enable pins. Its
-  mutants, gate simulation, equivalence, revision B and whole sign-off were
-  not run.
-- `tb/pending` is the open list. Its one row is the power goal that
-  `signoff/rmdec.toml` now carries (at most 56.3 mW, release 1.0.1 draws
-  62.63 mW); no other sign-off check and no bench test fails.
-  `signoff/pending` was removed when the lock took in `tb/`.
+- Power levers that run 14 planned and run 15 did not use: spare flops on
+  gated leaves (2.75 mW), clock gates on the other 29 ungated registers,
+  writes held back from invalid slots, fewer hold buffers and buffers removed
+  where slack allows. Release 1.1 meets its goal without them.
+- The kit's extra DRC rules were run on release 1.0's layouts only (run 13),
+  not on release 1.1's.
+- The stage memory takes a prune over a pass start that comes in the same
+  cycle. The sequencer never asks for both, and no check looks for it.
+- `tb/pending` is the open list, and it is empty: every sign-off check and
+  bench test passes.
 
 ## Use
 
@@ -233,7 +286,8 @@ runs each step.
 
 - `make check` is the test command, and what CI runs: the sign-off's lock,
   design, bench, coverage and mutant checks of both revisions, the model's
-  tests, the leaf engine's unit bench, the four-state reset check, the flow
+  tests, the unit benches of the leaf engine, the SRAM wrappers and the stage
+  memory with their mutant test, the four-state reset check, the flow
   through detailed routing with a check of the routed layout, the scan shift
   check and its test, the early sign-off on the placed DEF, the floorplan
   check and its test, the equivalence of the final netlist, and for revision
@@ -254,6 +308,9 @@ runs each step.
   same layout (`SIGNOFF_TIMING` names its timing folder).
 - `make reset-registers` writes the reset check's register tables of both
   revisions again after a layout change.
+- `make power-workload` counts SRAM accesses and register changes on the
+  bench workload (run 14), and `make hold-margin` repairs hold again at
+  several margins from the clock tree stage's database (run 15).
 - `make revb-rtl`, `revb-synth`, `revb-plan`, `revb-eco`, `revb-equivalence`,
   `xor` and `spares-report` build and check revision B.
 
