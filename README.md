@@ -272,8 +272,9 @@ Open, or not checked:
   not on release 1.1's.
 - The stage memory takes a prune over a pass start that comes in the same
   cycle. The sequencer never asks for both, and no check looks for it.
-- `tb/pending` is the open list, and it is empty: every sign-off check and
-  bench test passes.
+- `tb/pending` is the open list. It holds one row of our own,
+  `own:timing_correlation` (the timer correlation above); every sign-off
+  check and bench test passes.
 
 ## Use
 
