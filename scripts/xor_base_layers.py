@@ -15,7 +15,11 @@ import klayout.db as db
 # gives a compared name is compared, and a layer in neither list stops the check.
 ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2",
            "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
-ROUTING_PURPOSES = ["drawing", "pin", "text"]
+
+# Metal fill is skipped with the wires, since it follows the routing that revision B changes.
+# Front-end fill is compared under its layer's name (Activ.filler, GatPoly.filler), because
+# revision B takes revision A's front-end fill unchanged.
+ROUTING_PURPOSES = ["drawing", "pin", "text", "filler"]
 
 FRONT_END = ["Substrate", "Activ", "GatPoly", "PolyRes", "NWell", "isoNWell", "nBuLay", "PWell",
              "nSD", "pSD", "SalBlock", "ThickGateOx", "Cont"]

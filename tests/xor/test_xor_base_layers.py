@@ -20,9 +20,14 @@ TOP = "rmdec"
 WINDOW = db.DBox(1400, 150, 1650, 480)
 WHOLE = False
 
+# Fill datatype and square sizes (um)
+FILL = 22
+METAL_FILL = {8: 2.0, 10: 2.0, 30: 2.0, 50: 2.0, 67: 2.0, 126: 5.0, 134: 5.0}
+FRONT_END_FILL = {1: 1.0, 5: 1.0}
+
 
 def run_check(a, b):
-    doctored_side = b if a == reference() else a
+    doctored_side = a if b == reference() else b
     report = os.path.join(OUT, os.path.splitext(os.path.basename(doctored_side))[0] + ".rpt")
     result = subprocess.run([sys.executable, CHECK, "--a", a, "--b", b, "--top", TOP, "--report", report],
                             capture_output=True, text=True, timeout=1800)
@@ -64,9 +69,11 @@ def doctored(name, edit):
 
 
 def free_spot(layout, top, layer, size):
-    """A square of the given size (um) inside the window, at least 0.2 um from every shape of the layer."""
+    """A square of the given size (um) inside the window, at least 0.2 um from every shape of the layer and its fill."""
     area = WINDOW.enlarged(-20, -20).to_itype(layout.dbu)
-    used = db.Region(top.begin_shapes_rec_touching(layout.layer(*layer), area))
+    used = db.Region()
+    for datatype in sorted({layer[1], FILL}):
+        used += db.Region(top.begin_shapes_rec_touching(layout.layer(layer[0], datatype), area))
     half = round(size / layout.dbu / 2)
     space = (db.Region(area) - used.sized(200)).sized(-half)
     assert not space.is_empty(), f"no free spot for {layer}"
@@ -77,6 +84,12 @@ def free_spot(layout, top, layer, size):
         if not used.interacting(db.Region(box)).count():
             return box
     raise AssertionError(f"no free square of {size} um for {layer}")
+
+
+def add_fill(layout, top):
+    """One fill square on each filled layer, beside the drawn shapes, the same in every copy."""
+    for number, size in sorted({**METAL_FILL, **FRONT_END_FILL}.items()):
+        top.shapes(layout.layer(number, FILL)).insert(free_spot(layout, top, (number, 0), size))
 
 
 def logic_instance(top):
@@ -110,6 +123,32 @@ def test_activ_shape_added_fails():
     code, output = run_check(reference(), doctored("activ_added", edit))
     assert code == 1 and output.rstrip().splitlines()[-1].startswith("XOR FAIL"), output
     assert re.search(r" 1 +0  FAIL xor,count", row(output, "Activ.drawing")), output
+
+
+def test_metal_fill_added_passes():
+    def edit(layout, top):
+        add_fill(layout, top)
+        top.shapes(layout.layer(30, FILL)).insert(free_spot(layout, top, (30, 0), 2.0))
+    code, output = run_check(doctored("filled", add_fill), doctored("metal3_fill_added", edit))
+    assert code == 0 and output.rstrip().splitlines()[-1].startswith("XOR PASS"), output
+    for name in ("Activ.filler", "GatPoly.filler"):
+        assert re.search(r" 1 +1 +0 +0 +0 +0  same$", row(output, name)), output
+    skipped = output.split("\nskipped ", 1)[-1]
+    for number in METAL_FILL:
+        shapes_b = 2 if number == 30 else 1
+        assert re.search(rf"^\w+\.filler +{number}/{FILL} +1 +{shapes_b} +0 +0$", skipped, re.M), output
+
+
+def test_activ_fill_moved_fails():
+    def edit(layout, top):
+        add_fill(layout, top)
+        fill = next(top.shapes(layout.layer(1, FILL)).each())
+        fill.transform(db.Trans(round(0.5 / layout.dbu), 0))
+    code, output = run_check(doctored("filled", add_fill), doctored("activ_fill_moved", edit))
+    verdict = output.rstrip().splitlines()[-1]
+    assert code == 1 and verdict == "XOR FAIL: 1 base layer(s) differ (Activ.filler)", output
+    assert re.search(r" 1 +1 +0 +0 +2 +0  FAIL xor near", row(output, "Activ.filler")), output
+    assert row(output, "GatPoly.filler").endswith(" same"), output
 
 
 def test_cell_moved_fails():
