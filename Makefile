@@ -248,6 +248,38 @@ test-unit-mutants:
 	python3 tests/unit/test_unit_mutants.py --out $(BUILD)/unit_mutants --threads $(THREADS) \
 	  --bench rmdec_sram_wrapper_tb $(UNIT_SRAM) --bench rmdec_stage_mem_tb $(UNIT_STAGE)
 
+# The bench's check on the stage memory, seen to fire: one run under Verilator and one under the
+# four-state simulator on a copy of the RTL whose sequencer raises a pass start in every prune
+# cycle. Each run must stop with the check's own message.
+STAGE_MEM_ASSERT ?= $(BUILD)/stage_mem_assert
+STAGE_MEM_PATCH := tests/stage_mem/prune_with_pass_start.patch
+STAGE_MEM_MESSAGE := stage memory: pass start in a prune cycle
+STAGE_MEM_RUN := +test=codes
+stage_mem_stopped = if [ $(2) -ne 0 ] && grep -q '$(STAGE_MEM_MESSAGE)' $(1) && ! grep -v '^- ' $(1) | tail -1 | grep -q '^BENCH PASS'; \
+                    then echo "pass  $(3) stopped: $$(grep -m1 '$(STAGE_MEM_MESSAGE)' $(1))"; \
+                    else echo "FAIL  $(3) did not stop on the check (exit $(2), $(1))"; exit 1; fi
+
+.PHONY: test-stage-mem-assert
+test-stage-mem-assert:
+	rm -rf $(STAGE_MEM_ASSERT)
+	mkdir -p $(STAGE_MEM_ASSERT)
+	cp -r rtl $(STAGE_MEM_ASSERT)/
+	patch -d $(STAGE_MEM_ASSERT) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(STAGE_MEM_PATCH)
+	sed 's|^rtl/|$(STAGE_MEM_ASSERT)/rtl/|' $(BENCH_LIST) > $(STAGE_MEM_ASSERT)/bench.f
+	grep -qx 'tb/rmdec_stage_mem_checks.sv' $(STAGE_MEM_ASSERT)/bench.f || { echo "test-stage-mem-assert: the check is not in $(BENCH_LIST)"; exit 1; }
+
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(TOP)_tb -f $(STAGE_MEM_ASSERT)/bench.f \
+	  -Mdir $(STAGE_MEM_ASSERT)/verilator -o $(TOP)_tb > $(STAGE_MEM_ASSERT)/verilator_build.log 2>&1 \
+	  || { tail -30 $(STAGE_MEM_ASSERT)/verilator_build.log; exit 1; }
+	status=0; \
+	$(STAGE_MEM_ASSERT)/verilator/$(TOP)_tb $(STAGE_MEM_RUN) +period_ns=$(PERIOD_NS) > $(STAGE_MEM_ASSERT)/verilator.log 2>&1 || status=$$?; \
+	$(call stage_mem_stopped,$(STAGE_MEM_ASSERT)/verilator.log,$$status,verilator)
+
+	status=0; \
+	$(call SIMULATE,1) -f $(STAGE_MEM_ASSERT)/bench.f --top $(TOP)_tb $(STAGE_MEM_RUN) +period_ns=$(PERIOD_NS) \
+	  > $(STAGE_MEM_ASSERT)/fourstate.log 2>&1 || status=$$?; \
+	$(call stage_mem_stopped,$(STAGE_MEM_ASSERT)/fourstate.log,$$status,four-state)
+
 xcheck:
 	scripts/xcheck.sh 1
 

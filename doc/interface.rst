@@ -204,6 +204,14 @@ Core reset during a message              the message ends without ``msg_last``
 Core reset in any cycle of the RUN       the core rereads RUN after the reset; CTRL keeps
 crossing                                 RUN, and decoding starts with a new frame
 Both resets together                     as each alone; no done event
+Prune and pass start in one cycle in     the pointer table takes the prune and the pass
+the stage memory                         start loads nothing, so no level of the pass is
+                                         pointed at its own bank, the read selects and the
+                                         read mask stay those of the pass before, and a
+                                         read in that cycle enables the banks of that mask.
+                                         The sequencer never issues both. The bench's RTL
+                                         runs of ``make sim`` bind a check into the stage
+                                         memory that stops a run in which both come
 =======================================  ===================================================
 
 Revision B

@@ -143,7 +143,10 @@ through the pointer and writes only its own bank. At its start a pass sets
 ``ptr[p][l] = p`` for every level that it writes. Pruning copies pointer rows
 (``ptr[t][*] = ptr[parent(t)][*]``) and never LLRs. All paths use the same
 address in a cycle, so each bank is read once and its word is broadcast
-through the read crossbar.
+through the read crossbar. The sequencer never starts a pass in the cycle of a
+prune. If both came together, the table would take the prune alone, and the
+pass would keep the read selects and read mask of the pass before it, with none
+of its levels pointed at its own bank.
 
 Passes
 ~~~~~~

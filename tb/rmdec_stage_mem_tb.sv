@@ -134,6 +134,7 @@ module rmdec_stage_mem_tb;
   int  enables_checked = 0;
   int  passes = 0;
   int  prunes = 0;
+  int  prunes_at_start = 0;                   // prunes in the start cycle of a pass
   string phase = "reset";
 
   task automatic fail(input string message);
@@ -223,11 +224,18 @@ module rmdec_stage_mem_tb;
     wr_addr <= 9'(write ? write_address : next_random());
 
     // Pass start: the selects and mask are taken from the pointers before the stored levels
-    // are pointed at the own bank.
+    // are pointed at the own bank. A prune in the same cycle takes the pointer table instead,
+    // and the pass keeps the selects and mask of the pass before it.
     if (start) begin
       pass_src <= source;
       pass_level <= 4'(level);
       pass_store <= 4'((1 << stored) - 1);
+      passes++;
+    end
+    if (start && prune) begin
+      prunes_at_start++;
+    end
+    if (start && !prune) begin
       if (source == SRC_BANK && level >= 3 && level <= 9) begin
         mask = 8'd0;
         for (int p = 0; p < 8; p++) begin
@@ -240,7 +248,6 @@ module rmdec_stage_mem_tb;
           pointer[p][level - k - 3] = p;
         end
       end
-      passes++;
     end
 
     // Prune: the survivors' parents come with the pulse and are held until the next one.
@@ -311,6 +318,8 @@ module rmdec_stage_mem_tb;
   // One pass: the start cycle, then the source reads (bank source only) and the writes of the
   // stored levels in random order, with gaps and replays as the sequencer makes them. The
   // first read may come in the start cycle.
+  bit prune_at_start = 1'b0;                  // the next pass starts in a prune cycle
+
   task automatic pass(input string name, input logic [1:0] source, input int level, input int stored,
                       input int max_gap);
     int reads_total;
@@ -340,7 +349,7 @@ module rmdec_stage_mem_tb;
       write = 1'b0;
       write_address = 0;
       if (start && reads_total != 0) begin
-        read = roll < 8;
+        read = roll < 8 || prune_at_start;
       end else if (!start) begin
         if (writes.size() != 0 && (read_count == reads_total || roll < 4)) begin
           write = 1'b1;
@@ -350,11 +359,12 @@ module rmdec_stage_mem_tb;
         end
       end
       step(start, source, level, stored, read, region_base(level) + bit_reverse(read_count, level - 3),
-           write, write_address, 1'b0);
+           write, write_address, start && prune_at_start);
       if (read) begin
         read_count++;
       end
       start = 1'b0;
+      prune_at_start = 1'b0;
 
       // A replay asks again from an earlier beat under a new tag.
       if (read && read_count > 1 && pick(0, 39) == 0) begin
@@ -366,6 +376,15 @@ module rmdec_stage_mem_tb;
       end
     end
     idle(1);
+  endtask
+
+  // A pass whose start cycle carries a prune with these parents, and a read whenever the pass
+  // reads the banks. The sequencer never does this.
+  task automatic pass_in_prune(input string name, input logic [1:0] source, input int level, input int stored,
+                               input int parents [8]);
+    parent = parents;
+    prune_at_start = 1'b1;
+    pass(name, source, level, stored, 0);
   endtask
 
   // DIRECTED SEQUENCE
@@ -389,6 +408,17 @@ module rmdec_stage_mem_tb;
     pass("leaf pass from the frame buffer", SRC_LEAF, 7, 0, 0);
     pass("level 5 after a leaf pass", SRC_BANK, 5, 0, 1);
     pass("level 9 after three prunes", SRC_BANK, 9, 0, 1);
+
+    // The pass at level 7 leaves every select on bank 3. A start at level 5 would select banks
+    // 0, 2, 4 and 5 and point level 4 at the own banks, where the prune points it at bank 3.
+    pass("level 7 before a prune in a start cycle", SRC_BANK, 7, 0, 0);
+    pass_in_prune("level 5 with a prune in its start cycle, writing level 4", SRC_BANK, 5, 1,
+                  '{7, 7, 7, 7, 7, 7, 7, 7});
+    pass("level 4 after a prune in a start cycle", SRC_BANK, 4, 0, 0);
+    pass_in_prune("frame buffer to levels 9 to 6 with a prune in its start cycle", SRC_PAIR, 10, 4,
+                  '{2, 2, 2, 2, 2, 2, 2, 2});
+    pass("level 9 after a frame buffer pass that lost its start", SRC_BANK, 9, 0, 0);
+    pass("level 6 after a frame buffer pass that lost its start", SRC_BANK, 6, 0, 0);
     drain();
   endtask
 
@@ -438,10 +468,15 @@ module rmdec_stage_mem_tb;
       if (pick(0, 1) == 0) begin
         idle(pick(0, 3));
       end
-    end else if (roll < 8) begin
+    end else if (roll < 7) begin
       level = pick(3, 9);
       pass($sformatf("random pass %0d, level %0d from the banks", n, level), SRC_BANK, level,
            pick(0, (level - 3 < 4) ? level - 3 : 4), pick(0, 1) == 1 ? 0 : 3);
+    end else if (roll < 8) begin
+      level = pick(3, 9);
+      random_parents(parents);
+      pass_in_prune($sformatf("random pass %0d, level %0d from the banks, in a prune cycle", n, level), SRC_BANK,
+                    level, pick(0, (level - 3 < 4) ? level - 3 : 4), parents);
     end else if (roll < 9) begin
       level = pick(6, 10);
       pass($sformatf("random pass %0d, level %0d from the frame buffer", n, level), SRC_PAIR, level,
@@ -496,12 +531,14 @@ module rmdec_stage_mem_tb;
     end
 
     // A bench that saw too little judges nothing.
-    if (reads_checked < steps || masked_reads < steps / 4 || single_bank_reads == 0 || prunes < steps / 10) begin
-      fail($sformatf("too little traffic: %0d reads, %0d masked, %0d from one bank, %0d prunes",
-                     reads_checked, masked_reads, single_bank_reads, prunes));
+    if (reads_checked < steps || masked_reads < steps / 4 || single_bank_reads == 0 || prunes < steps / 10 ||
+        prunes_at_start < steps / 20) begin
+      fail($sformatf("too little traffic: %0d reads, %0d masked, %0d from one bank, %0d prunes, %0d in a start cycle",
+                     reads_checked, masked_reads, single_bank_reads, prunes, prunes_at_start));
     end
-    $display("%0d passes, %0d prunes, %0d reads checked (%0d masked, %0d from one bank), %0d words, %0d cycles of enables, seed %0d",
-             passes, prunes, reads_checked, masked_reads, single_bank_reads, words_checked, enables_checked, seed);
+    $display("%0d passes, %0d prunes (%0d in a start cycle), %0d reads checked (%0d masked, %0d from one bank), %0d words, %0d cycles of enables, seed %0d",
+             passes, prunes, prunes_at_start, reads_checked, masked_reads, single_bank_reads, words_checked,
+             enables_checked, seed);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -25,6 +25,11 @@ CASES = [
     ("survivor 105 as the sign-off applies it, read_mask never loads", "rmdec_stage_mem_tb",
      "rtl/rmdec_stage_mem.sv", "      if (mask_load) begin\n        read_mask <= next_mask;",
      "      if (mask_load && prune_done) begin\n        read_mask <= next_mask;"),
+    # A prune and a pass start in one cycle: the table must take the prune alone.
+    ("pass start taken over a prune in the same cycle", "rmdec_stage_mem_tb",
+     "rtl/rmdec_stage_mem.sv", "end else if (prune_done) begin", "end else if (prune_done && !pass_start) begin"),
+    ("read mask of a pass start loaded beside a prune", "rmdec_stage_mem_tb",
+     "rtl/rmdec_stage_mem.sv", "assign mask_load = !prune_done && pass_start", "assign mask_load = pass_start"),
 ]
 
 
