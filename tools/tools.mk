@@ -16,7 +16,9 @@ PNR_HOOKS := tools/hooks
 PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(1)
 
 # SIMULATION
-SIMULATE = poppy sim --seed $(1) -nospecify
+# The simulator reports an $error and runs on to the end, where the bench may still print its
+# pass line, so the run is ended at the first error.
+SIMULATE = poppy sim --seed $(1) -nospecify --stop-after-errors 1
 
 # EQUIVALENCE
 # The reference is the RTL as word-level cells. Scan outputs are taken off every side, and the
