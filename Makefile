@@ -415,6 +415,35 @@ $(CORRELATION)/compare.txt: $(CORRELATION)/setup.txt $(CORRELATION)/hold.txt
 test-timing-correlation: $(CORRELATION)/compare.txt
 	python3 tests/timing/test_correlation.py --signoff $(SIGNOFF_TIMING) --own $(CORRELATION) --out $(CORRELATION)/test
 
+# TIMING CORRELATION IN OPENROAD
+# The same script and endpoints under OpenROAD's own timer, on the same SPEF, cell models and SDC.
+# OpenROAD cannot read the router's database, so the final DEF is first written into one of its own.
+.PHONY: timing-correlation-openroad
+OPENROAD_CORRELATION := $(CORRELATION)/openroad
+timing-correlation-openroad: $(OPENROAD_CORRELATION)/compare.txt
+
+$(OPENROAD_CORRELATION)/final.odb: $(FINAL_DEF) scripts/final_database.tcl flow/settings/common.tcl
+	mkdir -p $(@D)
+	$(FLOW_ENV) RMDEC_FINAL_DEF=$(FINAL_DEF) RMDEC_DATABASE=$@ openroad -exit -no_splash -threads $(THREADS) \
+	  -log $(@D)/database.log scripts/final_database.tcl > /dev/null || { rm -f $@; tail -30 $(@D)/database.log; exit 1; }
+
+define openroad_correlation_run
+$(OPENROAD_CORRELATION)/$(1).txt: $(OPENROAD_CORRELATION)/final.odb $(SPEF_DIR)/$(2).spef $(SIGNOFF_TIMING)/$(2)/sta.tsv scripts/timing_correlation.tcl scripts/timing_correlation.py $(VIEWS_SETTINGS) $(SDC_FUNC)
+	python3 scripts/timing_correlation.py endpoints --signoff $(SIGNOFF_TIMING)/$(2)/sta.tsv --side $(3) --endpoints $$(@D)/$(1)_endpoints.txt
+	$$(FLOW_ENV) RMDEC_FINAL_DB=$$< RMDEC_CELL_LIBRARY=$(CELL_LIBRARY) RMDEC_MODE=func RMDEC_CORNER=$(2) RMDEC_SPEF=$(SPEF_DIR)/$(2).spef \
+	  RMDEC_ENDPOINTS=$$(@D)/$(1)_endpoints.txt RMDEC_WORST_COUNT=20 RMDEC_CORRELATION_OUT=$$@ \
+	  openroad -exit -no_splash -threads $(THREADS) -log $$(@D)/$(1).log scripts/timing_correlation.tcl > /dev/null \
+	  || { rm -f $$@; tail -30 $$(@D)/$(1).log; exit 1; }
+endef
+$(eval $(call openroad_correlation_run,setup,slow_1p08V_125C,max))
+$(eval $(call openroad_correlation_run,hold,fast_1p32V_m40C,min))
+
+$(OPENROAD_CORRELATION)/compare.txt: $(OPENROAD_CORRELATION)/setup.txt $(OPENROAD_CORRELATION)/hold.txt
+	python3 scripts/timing_correlation.py compare --setup-signoff $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv \
+	  --setup-own $(OPENROAD_CORRELATION)/setup.txt --hold-signoff $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv \
+	  --hold-own $(OPENROAD_CORRELATION)/hold.txt --out $@.next
+	mv $@.next $@
+
 # IR REPORTS
 # The static drop of each rail at the typical corner, at a stated activity, with its worst place
 # and the supply pins assumed.
@@ -637,10 +666,12 @@ revb-reports: $(REVB_BUILD)/layout/revb.def
 	$(REVB_VIEWS_MAKE) timing-reports ir-reports
 revb-views: $(REVB_BUILD)/layout/revb.def
 	$(REVB_VIEWS_MAKE) views views-readback clock-tree
-.PHONY: revb-timing-correlation
+.PHONY: revb-timing-correlation revb-timing-correlation-openroad
 SIGNOFF_TIMING_REVB ?= build/signoff/rmdec_revb/timing/func
 revb-timing-correlation: $(REVB_BUILD)/layout/revb.def
 	$(REVB_VIEWS_MAKE) SIGNOFF_TIMING=$(SIGNOFF_TIMING_REVB) timing-correlation
+revb-timing-correlation-openroad: $(REVB_BUILD)/layout/revb.def
+	$(REVB_VIEWS_MAKE) SIGNOFF_TIMING=$(SIGNOFF_TIMING_REVB) timing-correlation-openroad
 
 # SPARES USED AND LEFT
 # Read from both layouts; a copy of the list stands beside its generator.
