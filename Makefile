@@ -36,7 +36,8 @@ LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # A stage's inputs are its script and the settings files that the script sources.
 FLOW_COMMON := $(wildcard $(PNR_HOOKS)/*.tcl)
 stage_inputs = flow/$(1).tcl $(addprefix flow/,$(shell grep -o 'settings/[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null | sort -u))\
-               $(if $(filter final,$(1)),flow/merge_gds.py) $(if $(filter eco,$(1)),flow/eco_nets.py)
+               $(if $(filter final,$(1)),flow/merge_gds.py flow/fill_front.py) $(if $(filter eco,$(1)),flow/eco_nets.py)\
+               $(if $(filter fill,$(1)),flow/metal_fill.tcl flow/settings/fill.json)
 FLOW_ENV = RMDEC_HOOKS=$(PNR_HOOKS) RMDEC_BUILD=$(BUILD) RMDEC_SDC=$(SDC_FUNC) RMDEC_SHIFT_SDC=$(SDC_SHIFT) RMDEC_THREADS=$(THREADS)
 # The final layout that extraction, reports and views read: revision A's own final stage, or
 # revision B's ECO database when these are built for revision B (see revb-views).
@@ -53,7 +54,7 @@ FLOORPLAN_CHECK := scripts/check_floorplan.py
 stamp = mkdir -p $(@D); { echo "$(2)"; sha256sum $(1); } > $@.next; \
         if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-.PHONY: unit xcheck check-final test-floorplan-check scan-shift test-scan-shift picture all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route eco final equivalence early check check-floorplan signoff clean FORCE
+.PHONY: unit xcheck check-final test-floorplan-check scan-shift test-scan-shift picture all sim synth floorplan scan_swap pdn global_place spares scan_stitch place cts route eco fill final equivalence early check check-floorplan signoff clean FORCE
 all: place
 
 # SIMULATION
@@ -161,7 +162,8 @@ $(eval $(call layout_stage,place,scan_stitch))
 $(eval $(call layout_stage,cts,place))
 $(eval $(call layout_stage,route,cts))
 $(eval $(call layout_stage,eco,route))
-$(eval $(call layout_stage,final,eco))
+$(eval $(call layout_stage,fill,eco))
+$(eval $(call layout_stage,final,fill))
 
 # CHECKS ON THE PLACED DESIGN
 early: $(BUILD)/place/place.def
@@ -601,7 +603,8 @@ revb-plan: $(BUILD)/final/final.def
 revb-eco: $(REVB_BUILD)/layout/revb.def
 
 $(REVB_BUILD)/layout/inputs.sha256: $(BUILD)/final/final.def FORCE
-	@$(call stamp,$(BUILD)/final/final.def $(BUILD)/final/final.odb $(REVB_GATES) flow/revb_eco.tcl flow/revb_map.py flow/merge_gds.py flow/settings/common.tcl flow/settings/route.tcl $(SDC_FUNC),$(PNR_VERSION))
+	@$(call stamp,$(BUILD)/final/final.def $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(REVB_GATES) flow/revb_eco.tcl flow/revb_map.py \
+	  flow/merge_gds.py flow/fill_front.py flow/metal_fill.tcl flow/settings/common.tcl flow/settings/route.tcl flow/settings/fill.tcl flow/settings/fill.json $(SDC_FUNC),$(PNR_VERSION))
 
 $(REVB_BUILD)/layout/revb.def: $(REVB_BUILD)/layout/inputs.sha256
 	$(REVB_ENV) RMDEC_REVB_OUT=$(@D) RMDEC_REVB_MODE=route $(call PNR,$(@D)/eco.log) flow/revb_eco.tcl > /dev/null \

@@ -6,14 +6,14 @@ set_thread_count $thread_count
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build_dir/eco/eco.odb
+read_db $build_dir/fill/fill.odb
 
 # CHECKS
 check_placement
 check_antennas
 
 # WRITE
-# The netlist leaves out the fill, which has no logic view.
+# The netlist leaves out the filler cells, which have no logic view.
 set out_dir $build_dir/final
 file mkdir $out_dir
 write_db $out_dir/final.odb
@@ -33,6 +33,10 @@ set ::env(MERGE_MAP) $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 set ::env(MERGE_LEFS) [concat [list $tech_lef $cell_lef] $sram_lefs]
 set ::env(MERGE_CELL_GDS) $kit_gds
 puts [exec $python [file dirname [info script]]/merge_gds.py 2>@1]
+
+# FRONT-END FILL
+# Activ fill has no view in the database, so it goes into the GDS alone.
+puts [exec $python [file dirname [info script]]/fill_front.py --gds $out_dir/final.gds --top $top 2>@1]
 
 # TIMING ON EXTRACTED WIRES
 # Extraction comes after the writes, since it drops the router's patches.

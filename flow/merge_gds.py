@@ -26,6 +26,14 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cells()[0]
 
+# The DEF reader puts the metal fill into a cell of its own, which is
+# flattened into the top cell, where fill belongs.
+for inst in list(top.each_inst()):
+    if inst.cell.name.endswith("_DEF_FILL"):
+        fill_cell = inst.cell_index
+        inst.flatten()
+        layout.delete_cell(fill_cell)
+
 # The DEF reader leaves each cell as an abstract from its LEF. The kit's GDS
 # brings the drawn cells, which take the place of the abstracts by name. Vias
 # are drawn by the DEF reader itself and stay.

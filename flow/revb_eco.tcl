@@ -1,5 +1,7 @@
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/route.tcl
+source [file dirname [info script]]/settings/fill.tcl
+source [file dirname [info script]]/metal_fill.tcl
 set_thread_count $thread_count
 
 # READ
@@ -18,6 +20,16 @@ source $rc_script
 set_routing_layers -signal $signal_layers
 file mkdir $out_dir
 set block [ord::get_db_block]
+
+# METAL FILL OFF
+# Revision A's metal fill would stand in the way of the rerouted nets, so it is
+# taken out here and revision B fills its own metal after routing.
+set base_fill 0
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+  incr base_fill
+}
+puts "revb_eco: $base_fill fill shapes of the base taken out"
 
 # MAPPING
 # The gate lists are mapped onto free spares of the base layout, found by the names of
@@ -119,6 +131,10 @@ check_antennas
 estimate_parasitics -global_routing
 report_change routed
 
+# METAL FILL
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+insert_metal_fill
+
 # WRITE
 write_db $out_dir/revb.odb
 write_def $out_dir/revb.def
@@ -134,3 +150,8 @@ set ::env(MERGE_MAP) $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 set ::env(MERGE_LEFS) [concat [list $tech_lef $cell_lef] $sram_lefs]
 set ::env(MERGE_CELL_GDS) $kit_gds
 puts [exec $python [file dirname [info script]]/merge_gds.py 2>@1]
+
+# FRONT-END FILL
+# Revision A's front-end fill is part of the frozen base layers and is copied unchanged.
+puts [exec $python [file dirname [info script]]/fill_front.py --gds $out_dir/revb.gds --top $top \
+  --copy-from $base_dir/final/final.gds 2>@1]
