@@ -146,3 +146,5 @@ max = 56.3
 # A release of a block this size leaves them out, so the working runs do too.
 [decks]
 extra_rules = false
+# The block is delivered filled, so its GDS is held to the kit\'s density rules.
+density = true

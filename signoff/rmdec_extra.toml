@@ -135,8 +135,16 @@ what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "the register block has no wait states and always answers OKAY"
 
+# POWER
+# The next stepping's target, 10% below release 1.0's 62.63 mW on the bench workload.
+[[goal]]
+figure = "power_mw"
+max = 56.3
+
 # DECKS
 # The kit's extra rules run on one core and took over two hours on this die (run 05, no marker).
 # A release of a block this size leaves them out, so the working runs do too.
 [decks]
 extra_rules = true
+# The block is delivered filled, so its GDS is held to the kit\'s density rules.
+density = true

@@ -144,6 +144,12 @@ what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "the register block has no wait states and always answers OKAY"
 
+# POWER
+# Revision B ships, so it is held to the same power goal as revision A.
+[[goal]]
+figure = "power_mw"
+max = 56.3
+
 # BENCH
 # The sign-off takes at most 12 runs of the bench, so revision A's second draw of both resets
 # runs beside them.
@@ -157,6 +163,8 @@ plusargs = ["+test=both_resets +seed=2"]
 # A release of a block this size leaves them out, so the working runs do too.
 [decks]
 extra_rules = false
+# The block is delivered filled, so its GDS is held to the kit\'s density rules.
+density = true
 
 # FROZEN BASE
 # Only metal changes: every cell of revision A's final layout stays where it is, with its
