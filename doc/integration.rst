@@ -96,9 +96,13 @@ the slow corner and 0.057 ns of hold slack at the fast corner
 the kit's newer models should take its block views built the same way. The
 typical SPEF is the open extractor's on the final DEF, the same file as the
 sign-off's own extraction. The slow and fast files are the typical one with
-the capacitance scaled by 1.11 and 0.89 and the resistance by 1.17 and 0.83,
-the medians of the kit's maximum and minimum rule sets against their nominal
-set, where the sign-off scales the capacitance alone (1.12 and 0.88).
+the capacitance scaled by 1.12 and 0.88 and the resistance left as extracted,
+which is how the sign-off derives its corners. The three files then equal the
+sign-off's apart from their date line, so the views and reports time the block
+as the sign-off does. Release 1.1's views of run 15 were built with our
+earlier factors, 1.11 and 0.89 on the capacitance and 1.17 and 0.83 on the
+resistance, which left our timer up to 30 ps optimistic against the sign-off
+on the setup paths into the message unit's slot 6 (run 16).
 
 On release 1.0's layout our timer agrees with the sign-off within 6 ps on
 the 20 worst functional setup endpoints of either timer at the slow corner

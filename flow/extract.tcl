@@ -22,13 +22,13 @@ write_spef $typical
 
 # SLOW AND FAST WIRES
 # With no corner models in the pattern rules, the slow and fast files are the typical file with
-# scaled units. The factors are the medians, over all table entries, of the kit's maximum and
-# minimum rule sets (libs.tech/librelane/openrcx, made from Magic's extraction rules) against
-# their own nominal set. Those sets are not used as they stand, because their nominal set gives
-# 2.7 times the capacitance of the pattern rules on this layout.
+# scaled units. The factors are the sign-off's, capacitance only, so that the views and reports
+# time the block as the sign-off does. Our earlier factors (1.11 and 0.89 on capacitance, 1.17
+# and 0.83 on resistance, from the kit's maximum and minimum rule sets) left our timer up to
+# 30 ps optimistic on the message slot's setup paths (run 16).
 foreach {corner cap_scale res_scale} {
-  slow_1p08V_125C 1.11 1.17
-  fast_1p32V_m40C 0.89 0.83
+  slow_1p08V_125C 1.12 1.00
+  fast_1p32V_m40C 0.88 1.00
 } {
   set source [open $typical r]
   set target [open $out_dir/$corner.spef w]
