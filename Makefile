@@ -333,7 +333,8 @@ check:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) test-floorplan-check
-	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final/final.v
+	$(MAKE) equivalence-final
+	$(MAKE) test-stage-mem-assert
 	$(MAKE) revb-rtl
 	signoff run $(CONFIG_REVB) --only lock,design,bench,coverage$(CI_MUTANTS) --out build/signoff/ci_revb_function
 	$(MAKE) revb-eco
@@ -523,32 +524,31 @@ units-picture: $(BUILD)/final/final.def
 	cp $(BUILD)/final/units.png doc/images/rmdec_units.png
 
 # SIGN-OFF
-# The sign-off command, then our own checks beside it.
-# Both revisions: the command on each configuration (the second runs even when the first
-# fails, and the target fails if either does), then our own checks of each.
+# Both revisions: the command on each configuration, then our own checks of both. Every check
+# runs to its end. One that fails counts as open where tb/pending lists it under its target's
+# name with underscores (timing_correlation), and one that passes must not be listed.
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := xcheck xcheck-netlist test-xcheck-netlist revb-xcheck check-final scan-shift test-scan-shift \
+              revb-scan-shift check-floorplan test-floorplan-check equivalence-final revb-equivalence xor test-xor \
+              test-stage-mem-assert timing-correlation test-timing-correlation revb-timing-correlation
 signoff: final revb-rtl revb-synth revb-eco
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG_REVB) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  key=$${check//-/_}; \
+	  listed=$$(grep -c "^$$key[[:space:]]" tb/pending || true); \
+	  if $(MAKE) $$check; then \
+	    if [ "$$listed" -gt 0 ]; then echo "FAIL  $$check passes and is listed in tb/pending; remove the row"; status=1; \
+	    else echo "pass  $$check"; fi; \
+	  elif [ "$$listed" -gt 0 ]; then echo "open  $$check (tb/pending: $$(grep "^$$key[[:space:]]" tb/pending | cut -c1-100))"; \
+	  else echo "FAIL  $$check"; status=1; fi; \
+	done; \
 	exit $$status
-	$(MAKE) xcheck
-	$(MAKE) xcheck-netlist
-	$(MAKE) test-xcheck-netlist
-	$(MAKE) revb-xcheck
-	$(MAKE) check-final
-	$(MAKE) scan-shift
-	$(MAKE) test-scan-shift
-	$(MAKE) revb-scan-shift
-	$(MAKE) check-floorplan
-	$(MAKE) test-floorplan-check
+
+.PHONY: equivalence-final
+equivalence-final:
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final/final.v
-	$(MAKE) revb-equivalence
-	$(MAKE) xor
-	$(MAKE) test-xor
-	$(MAKE) timing-correlation
-	$(MAKE) test-timing-correlation
-	$(MAKE) revb-timing-correlation
 
 clean:
 	rm -rf $(BUILD)

@@ -40,7 +40,7 @@ def read_pending(path):
     except FileNotFoundError:
         return listed
     for line in lines:
-        match = re.match(r"flow:(\w+)\s+(.*)", line)
+        match = re.match(r"final_(\w+)\s+(.*)", line)
         if match:
             listed[match.group(1)] = match.group(2)
     return listed
