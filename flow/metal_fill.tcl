@@ -22,7 +22,7 @@ proc insert_metal_fill {} {
     if {![[$inst getMaster] isBlock]} { continue }
     incr sram_count
     set box [$inst getBBox]
-    foreach name $::sram_fill_layers {
+    foreach name $::fill_layers {
       set halo [expr {[string match TopMetal* $name] ? $sram_halo_top : $sram_halo}]
       keep_out $keepouts [$tech findLayer $name] \
         [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \

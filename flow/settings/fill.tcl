@@ -7,13 +7,9 @@ set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 # KEEP-OUTS
 # The SRAMs' layouts hold no transistor marker, so the fill keeps only its
-# spacing from their outlines. Metal2 is the exception: with every gap between
-# the logic's pin stubs filled it reaches only 33% outside the SRAMs, so its
-# fill also goes between the SRAMs' own Metal2 shapes, which their abstracts
-# give one by one, keeping the fill spacing from each.
+# spacing from their outlines.
 set sram_fill_halo 0.0
 set sram_fill_halo_top 0.0
-set sram_fill_layers {Metal1 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 # The chip's router needs room to reach each signal pin from inside the die.
 set pin_fill_halo 5.0
 set pin_fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
