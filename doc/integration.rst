@@ -4,8 +4,9 @@ Integration notes
 Pileus-RMDEC is delivered as one hardened block, ``rmdec``, with its GDS, LEF,
 Liberty at the three corners, the final netlist, SPEF and the SDC of each
 mode. These notes are for the chip team that places it. The figures are those
-of release 1.1's revision A (run 15), unless a revision B figure is named.
-Release 1.0's views (run 12) differ in the figures below, not in the ports.
+of release 1.1.1's revision A (run 17), built from its filled layout, unless a
+revision B figure is named. The views of release 1.0 (run 12) and release 1.1
+(run 15) differ in the figures below, not in the ports.
 
 Placement and pins
 ------------------
@@ -17,6 +18,54 @@ Placement and pins
 - Signals use Metal1 to Metal5. The supply pins are the TopMetal2 stripes of
   VDD and VSS. Nothing of the chip should route over the block below
   TopMetal1.
+
+Fill
+----
+
+The block is delivered filled and was signed off on its filled GDS. The fill
+stage runs after the last routing of each revision:
+
+- Metal fill on Metal1 to TopMetal2, squares and bars of 1 to 5 um (5 by 10 um
+  on the TopMetal layers) at the kit's fill spacing, is part of the layout
+  database, so the DEF carries it as ``FILLS``. The router's extraction in the
+  final stage sees it. The open extractor, which makes the sign-off's SPEF and
+  ours, leaves it out (see Timing). In the GDS it is on each layer's fill
+  purpose (datatype 22).
+- Activ fill, squares of 4 um, is in the GDS only, in the top cell, where no
+  cell lies. GatPoly needs no fill (18.2% drawn, at least 15% asked).
+- No fill lies over an SRAM, within 5 um of a signal pin on Metal1 to Metal5,
+  or within 5 um of a TopMetal1 or TopMetal2 stripe. Metal fill keeps 1 um beside
+  the long wires of every net into an SRAM, and stays off the wires' footprint
+  on the layers above and below for the nets whose slew was already high, since
+  those pins allow 0.595 ns at the slow corner.
+- Revision B takes revision A's Activ fill unchanged, so its base layers equal
+  revision A's, and fills its own metal after its rerouting.
+
+The chip's fill must add nothing inside the block's outline, on any layer. The
+block keeps its metal fill 0.6 um inside the outline (1.5 um on the TopMetal
+layers) and its Activ fill 1 um inside, so the chip's fill may come up to the
+outline on Metal1 to Metal5 and Activ and must keep 1.5 um from it on the
+TopMetal layers. The densities of the block alone, drawn and fill together:
+
+=========  ==============  ==============  ==================  ==================
+Layer      Drawn, whole    With fill,      With fill, lowest   Kit's limits,
+           die             whole die       and highest window  die and window
+=========  ==============  ==============  ==================  ==================
+Activ      32.1%           39.5%           37.8 to 40.9%       35-55%, 25-65%
+GatPoly    18.2%           18.2%, no fill  16.8 to 21.7%       at least 15%
+Metal1     29.6%           44.1%           40.5 to 46.4%       35-60%, 25-75%
+Metal2     16.8%           35.3%           27.1 to 37.5%       35-60%, 25-75%
+Metal3     20.2%           37.5%           29.1 to 40.8%       35-60%, 25-75%
+Metal4     20.0%           42.9%           29.4 to 47.9%       35-60%, 25-75%
+Metal5     11.5%           40.3%           34.5 to 46.4%       35-60%, 25-75%
+TopMetal1  7.8%            30.1%           24.5 to 38.5%       25-70%, die only
+TopMetal2  10.5%           32.6%           27.2 to 41.4%       25-70%, die only
+=========  ==============  ==============  ==================  ==================
+
+The windows are 800 um squares at a 400 um step, as the kit's deck takes
+them (``scripts/density_report.py``, revision A of run 17). Metal2 has the
+least room: its fill fills every gap between the logic's pin stubs that the
+fill spacing leaves, and the chip must not count on more.
 
 Timing at the boundary
 ----------------------
@@ -90,32 +139,47 @@ outputs read up to 0.1 ns optimistic.
 
 The views, the SPEF and our reports use the cell models that the sign-off
 times with (the flow platform's copies, revision 0.1.3). The kit's own
-revision 0.1.4 is slower: with it the block keeps 0.906 ns of setup slack at
-the slow corner and 0.057 ns of hold slack at the fast corner
+revision 0.1.4 is slower: with it the block keeps 0.877 ns of setup slack at
+the slow corner and 0.061 ns of hold slack at the fast corner
 (``make timing-reports CELL_LIBRARY=kit REPORTS=...``), so a chip timed with
 the kit's newer models should take its block views built the same way. The
 typical SPEF is the open extractor's on the final DEF, the same file as the
 sign-off's own extraction. The slow and fast files are the typical one with
 the capacitance scaled by 1.12 and 0.88 and the resistance left as extracted,
-which is how the sign-off derives its corners. The three files then equal the
+which is how the sign-off derives its corners. The three files equal the
 sign-off's apart from their date line, so the views and reports time the block
-as the sign-off does. Release 1.1's views of run 15 were built with our
-earlier factors, 1.11 and 0.89 on the capacitance and 1.17 and 0.83 on the
-resistance, which left our timer up to 30 ps optimistic against the sign-off
-on the setup paths into the message unit's slot 6 (run 16).
+as the sign-off does. In func mode our reports give 1.013 ns of setup slack at
+the slow corner and 0.080 ns of hold slack at the fast corner, against the
+sign-off's 1.014 and 0.080 ns (revision B 1.010 and 0.080 ns, against 1.011
+and 0.080 ns). Release 1.1's views of run 15 were built with our earlier
+factors, 1.11 and 0.89 on the capacitance and 1.17 and 0.83 on the resistance.
 
-On release 1.0's layout our timer agrees with the sign-off within 6 ps on
-the 20 worst functional setup endpoints of either timer at the slow corner
-and within 14 ps on the 20 worst hold endpoints at the fast corner
-(``make timing-correlation``, run 13). Output ports whose delay is given
-against a reference pin are the exception: our timer reads them up to 67 ps
-(hold, message outputs) and 154 ps (setup, ``llr_ready`` in revision B) more
-pessimistic than the sign-off, because it takes another clock arrival of the
-reference pin. The models carry no port budget and are not affected. On
-release 1.1's layout the hold endpoints still agree within 14 ps, but 12 setup
-endpoints read 28 to 30 ps more optimistic in our timer than in the sign-off,
-whose figures stand (run 15). The difference builds up in the top stages of
-the ``clk`` tree and is not fully explained.
+Neither the open extractor nor the sign-off's own extraction reads the metal
+fill, so the SPEF holds no fill capacitance, and its typical file is the same
+as release 1.1's line for line. The router's own extraction does read the
+fill. On it the fill takes the worst setup slack at the slow corner from 0.958
+to 0.914 ns and moves the worst hold slack at the fast corner from 0.059 to
+0.071 ns (revision B 0.958 to 0.915 ns and 0.059 to 0.071 ns). A chip that
+extracts the block with its fill should expect about 44 ps less setup slack
+at the slow corner than the SPEF gives.
+
+On release 1.0's layout our timer agreed with the sign-off within 6 ps on the
+20 worst functional setup endpoints of either timer at the slow corner and
+within 14 ps on the 20 worst hold endpoints at the fast corner
+(``make timing-correlation``, run 13). On release 1.1's layout our timer read
+12 setup endpoints 28 to 30 ps more optimistic than the sign-off (run 15).
+That gap came from our corner factors, not from the timer. With the sign-off's
+factors our timer agrees on both revisions of release 1.1 within
+-2.0 to +0.5 ps on setup and within -0.1 to +0.3 ps on hold (run 16). The
+same check on the filled layout runs in the release run of release 1.1.1
+(run 17).
+
+Output ports whose delay is given against a reference pin are the exception.
+Our timer takes another clock arrival of the reference pin than the sign-off
+and reads these ports more pessimistically. In our reports the worst message
+output (``msg_data[21]``) has 66 ps less hold slack at the fast corner than in
+the sign-off, and ``llr_ready`` has 165 ps less setup slack at the slow corner
+(167 ps in revision B). The models carry no port budget and are not affected.
 
 Clock tree
 ----------
@@ -128,18 +192,19 @@ delay in ns:
 Corner            ``clk`` flops, mean      ``clk`` SRAMs,      ``hclk`` flops,
                   (min to max)             mean                mean (skew)
 ================  =======================  ==================  ===================
-slow_1p08V_125C   1.943 (1.834 to 2.129)   1.319               0.526 (0.019)
+slow_1p08V_125C   1.913 (1.797 to 2.095)   1.287               0.523 (0.018)
 typ_1p20V_25C     1.248 (1.174 to 1.349)   0.857               0.334 (0.014)
-fast_1p32V_m40C   0.831 (0.782 to 0.883)   0.575               0.222 (0.011)
+fast_1p32V_m40C   0.864 (0.815 to 0.919)   0.608               0.228 (0.013)
 ================  =======================  ==================  ===================
 
 The SRAM clock pins are clocked earlier than the flops by design, so that the
 read data reaches its capture flops in time. Since release 1.1 each SRAM hangs
 above the clock gate of its read data flops, which puts it about 0.4 ns ahead
 of the flops' mean at the typical corner. The sign-off's mean clock
-arrival of ``clk`` is 1.912, 1.248 and 0.864 ns at the three corners: the
-difference at the slow and fast corners comes from the SPEF's resistance
-factors above.
+arrival of ``clk`` is 1.912, 1.248 and 0.864 ns at the three corners (run 15,
+on the same SPEF), within 1 ps of ours at each corner now that our SPEF is the
+sign-off's. Release 1.1's tables read 1.943 and 0.831 ns at the slow and fast
+corners, because our earlier slow and fast files also scaled the resistance.
 
 Clock slew, the late rising transition in ps, worst and mean, at the clock
 pins of each group (the falling edge is faster everywhere):
@@ -148,15 +213,16 @@ pins of each group (the falling edge is faster everywhere):
 Corner            ``clk`` flops   clock gates     SRAMs           whole ``clk``   ``hclk`` flops
                   (18,014)        (132)           (12)            network         (129)
 ================  ==============  ==============  ==============  ==============  ==============
-slow_1p08V_125C   100.1 / 64.9    181.1 / 60.7    123.3 / 79.8    201.9 / 65.6    37.1 / 34.2
+slow_1p08V_125C   100.4 / 65.0    172.8 / 59.9    121.2 / 79.5    203.1 / 65.7    36.9 / 34.2
 typ_1p20V_25C     64.2 / 42.0     124.2 / 39.9    81.6 / 51.4     124.5 / 42.3    24.7 / 22.4
-fast_1p32V_m40C   41.9 / 28.0     86.7 / 27.2     55.9 / 34.1     92.7 / 28.1     17.3 / 15.4
+fast_1p32V_m40C   41.8 / 28.0     96.1 / 28.4     59.1 / 34.8     107.6 / 28.2    17.9 / 15.5
 ================  ==============  ==============  ==============  ==============  ==============
 
 The sign-off's clock check gives 63.9 ps at the typical corner
-(``clock_slew_ps``, run 15) against its limit of 150 ps, within 0.3 ps of our
-worst flop clock pin. The worst flop is ``u_stage_mem.ptr[148]``, in the
-pointer table behind its clock gate, on a buf_2 leaf at (1281.1, 774.9) um.
+(``clock_slew_ps``, run 15, whose typical SPEF is the same file) against its
+limit of 150 ps, within 0.3 ps of our worst flop clock pin. The worst flop is
+``u_stage_mem.ptr[148]``, in the pointer table behind its clock gate, on a
+buf_2 leaf at (1281.1, 774.9) um.
 The worst clock gate input is ``u_leaf_direct.u_reduce_gate`` on a buf_16
 leaf net, and the worst SRAM clock pin is RE1's, which hangs one level higher
 on the tree than the other SRAMs because the nets below were full. Each
@@ -175,9 +241,8 @@ VDD and 0.96 mV (0.08%) on VSS, both in the register block under the AHB pins
 the drops of the two levels add. ``make ir-reports`` repeats the analysis at a
 stated activity of 0.1 on every net (200 mW, about four times the workload's
 power) and lists the worst place of each rail and the pins assumed: 6.9 mV
-(0.57%) on VDD by S7 and 9.3 mV (0.77%) on VSS beside S7. The block carries
-no metal fill, and the density rules were not run on it: the chip's fill
-must cover it.
+(0.57%) on VDD by S7 and 9.3 mV (0.77%) on VSS beside S7, the same as on
+release 1.1's layout, since the fill is connected to neither rail.
 
 Revision B
 ----------
@@ -192,9 +257,9 @@ fewer than 4 free skid entries, and STATUS bit 4 is TIE (write one to clear).
 The TIE change awaits the customer's approval; revision B with the LLR change
 alone is built by the same flow (``eco/README.rst``). Its base layers equal
 revision A's (``make xor``), so the same masks below Metal1 serve both, and
-only the metal and via masks differ. Its port budgets, clock insertion delays
-and slews (within 0.5 ps at each corner), supply pins and IR figures are
-revision A's. At the slow corner the
+only the metal and via masks differ. Its port budgets, supply pins and IR
+figures are revision A's, and its clock insertion delays and slews are within
+0.8 ps and 0.2 ps of revision A's at each corner. At the slow corner the
 ``llr_ready`` output keeps 1.40 ns of its budget in the sign-off (1.45 ns in
 revision A), since the ready flop now also feeds the flop that holds ready of
 the cycle before. Revision B leaves 3,371 spare cells for later changes,
