@@ -42,6 +42,12 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
 15   release 1.1: per-bank SRAM   sign-off    +1.01    0.00   +0.08       0       0 (sign-off DRC: 0)    2.42
      enables, 15 clock gates,     (both)
      held core (51.72 mW)
+16   timer correlation: SPEF      analysis    -        -      -           -       -                      -
+     corner factors (no layout
+     change)
+17   release 1.1.1: fill and      sign-off    +1.01    0.00   +0.08       0       0 (sign-off DRC: 0)    2.42
+     density rules on release     (both)
+     1.1's cells
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
@@ -57,3 +63,6 @@ run 10's layout from a clean clone (the same final DEF, byte for byte) and
 judged it with revision B; both columns are the same to the figures shown.
 Run 15 is the release run of release 1.1 (6,048 tie cells); the trial layouts
 before it, each stopped at the fault that its record lists, have no row.
+Run 17 is the release run of release 1.1.1, release 1.1's cells and wires with
+fill; the sign-off's extraction leaves the fill out, so its slack figures are
+run 15's, and its DRC count covers the density rules too.

@@ -88,6 +88,12 @@ def free_spot(layout, top, layer, size):
 
 def add_fill(layout, top):
     """One fill square on each filled layer, beside the drawn shapes, the same in every copy."""
+    # The delivered layouts are filled, which leaves no free spot; the piece's own fill is
+    # cleared first, so that both copies start from the same known fill.
+    for number in sorted({**METAL_FILL, **FRONT_END_FILL}):
+        index = layout.find_layer(number, FILL)
+        if index is not None:
+            top.shapes(index).clear()
     for number, size in sorted({**METAL_FILL, **FRONT_END_FILL}.items()):
         top.shapes(layout.layer(number, FILL)).insert(free_spot(layout, top, (number, 0), size))
 
