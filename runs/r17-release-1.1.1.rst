@@ -73,7 +73,11 @@ The sign-off's extraction does not read the fill: its typical SPEF of the
 filled layout equals release 1.1's line for line (``diff`` after the date
 line), so its setup, hold, power and IR figures are those of release 1.1. The
 hand-off SPEF is the same file. The router's own extraction sees the fill as
-grounded metal, which bounds its effect from above:
+grounded metal, which bounds its effect from above. The table gives its worst
+slack over both corners on release 1.1's final databases and on those of the
+working build of c2f8f5a, whose DEFs equal the release run's byte for byte;
+the final stage's own report (``build/rmdec/final/final.log``) prints the same
+figures to two digits (0.96 and 0.06 ns before, 0.91 and 0.07 ns after, the latter in the release run too):
 
 ========================  ==========  ==========  ==========  ==========
 Figure (router's timer)   A before    A after     B before    B after
@@ -167,7 +171,9 @@ Smaller items
 
 - Open list. A row of our own checks takes a key without a colon, so
   ``own:timing_correlation`` would have become ``timing_correlation``. The
-  timer correlation now passes (run 16), so ``tb/pending`` holds no row.
+  timer correlation now passes (run 16), so that row is gone. ``tb/pending``
+  holds two rows, ``rmdec_extra:drc`` and ``rmdec_revb_extra:drc``, for the
+  extra-rule runs that have no result (below).
   ``make signoff`` runs every own check to its end and counts a failing one as
   open only where ``tb/pending`` lists it under its target's name with
   underscores. The routed-layout check reads its rows as ``final_<figure>``.

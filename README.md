@@ -202,8 +202,10 @@ Open, or not checked:
 - Power levers of run 14 that were not used (spare flops on gated leaves,
   gates on the other 29 ungated registers, writes held back from invalid
   slots, fewer hold buffers).
-- `tb/pending` is the open list and holds no row: every sign-off check, bench
-  test and own check of run 17 passes.
+- `tb/pending` is the open list. It holds two rows, `rmdec_extra:drc` and
+  `rmdec_revb_extra:drc`, for the extra rules above; every check of the two
+  release configurations, every bench test and every own check of run 17
+  passes.
 
 ## Use
 
