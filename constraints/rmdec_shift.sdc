@@ -62,10 +62,11 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # CROSSINGS BETWEEN CLK AND HCLK
 # The tester runs the two clocks from separate sources and no chain crosses between them.
-# Core-to-fabric crossings keep their functional bound of one core period while shifting.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Fabric-to-core crossings keep their functional bound of one core period while shifting.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# Crossings keep a functional bound of one core period while shifting. One shift SDC serves
+# both grades, so the bound is the 150 MHz grade's core period, 6.666 ns.
+set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Fabric-to-core crossings keep the same bound while shifting.
+set_max_delay 6.666 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # No hold check between asynchronous clocks: the synchronizers tolerate any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # No hold check in the fabric-to-core direction either, for the same reason.
@@ -73,7 +74,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # CORE RESET
 # With test_mode at 1, rst_n reaches the core's flops directly and the tester holds it still.
-# The asynchronous core reset keeps its functional bound of one core period while shifting.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# The asynchronous core reset keeps the 150 MHz grade's core period while shifting, for the same
+# reason. Its longest path runs through the reset tree to the pruner's flops.
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n does not change while the chains shift, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
