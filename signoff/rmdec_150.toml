@@ -1,0 +1,152 @@
+include = "signoff/rmdec_150.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/rmdec/synth/rmdec.v"
+def = "build/rmdec/final/final.def"
+gds = "build/rmdec/final/final.gds"
+
+# KIT VIEWS
+# The layout is built on the kit's own LEF, whose TopMetal1 and TopMetal2 via rules and
+# TopMetal2 spacing table the flow platform's copy lacks.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rmdec_func_150.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmdec_shift.sdc"]
+
+# PORT BUDGETS
+# Scan ports carry no functional data, so they keep the 125 MHz grade's budgets: a quarter of
+# that core period in the functional mode and of the shift period while shifting.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# One shift SDC serves both grades, and the functional ports keep the 125 MHz grade's budgets
+# while the chains shift.
+[[timing.port]]
+name = ["llr_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["msg_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hwdata", "hready", "hreadyout", "hresp", "hrdata", "hresetn", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.run_q*"]
+to = ["u_cdc.u_run_sync.*"]
+reason = "RUN is a level that the core follows through a 2-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.code_r_q*", "u_ahb_regs.code_m_q*"]
+reason = "CODE is written only while RUN and BUSY are 0, and the core takes it at the rise of its synchronized RUN"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.done_toggle*"]
+to = ["u_cdc.u_done_sync.*"]
+reason = "each decoded codeword flips the done toggle, which the fabric takes through a 2-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.metric_hold*"]
+reason = "the status word is held from one done toggle to the next, and the fabric takes it on the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.busy_q*"]
+to = ["u_cdc.u_busy_sync.*"]
+reason = "the core's BUSY reaches the fabric through a 2-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_cdc.u_core_reset_sync.*"]
+modes = ["func"]
+reason = "the fabric sees the core reset pin through a 2-flop synchronizer, which sets CORE_RESET"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.*"]
+modes = ["func"]
+reason = "rst_n clears the core asynchronously and is released on clk by the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cdc.u_fabric_reset_sync.*"]
+modes = ["func"]
+reason = "the core's copy of hresetn is asserted asynchronously and released on clk by its own reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hsize"]
+reason = "every access is taken as a 32-bit single transfer, so burst type, protection and size are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are word-aligned, htrans[1] alone tells an active transfer from an idle one, and these write-data bits fall on no register field"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register block has no wait states and always answers OKAY"
+
+# POWER
+# The 150 MHz grade keeps the 125 MHz goal's energy per cycle: 56.3 mW x 8.0 / 6.666 ns.
+[[goal]]
+figure = "power_mw"
+max = 67.5
+
+# DECKS
+# The kit's extra rules run on one core and took over two hours on this die (run 05, no marker).
+# A release of a block this size leaves them out, so the working runs do too.
+[decks]
+extra_rules = false
+# The block is delivered filled, so its GDS is held to the kit\'s density rules.
+density = true
