@@ -18,38 +18,46 @@ switch -- $mode {
 # READ
 foreach lib $libs { read_liberty $lib }
 read_db [expr {[info exists ::env(RMDEC_FINAL_DB)] ? $::env(RMDEC_FINAL_DB) : "$build_dir/final/final.odb"}]
-set ::clock_tree_built 1
-source $sdc
-set_propagated_clock [all_clocks]
-if {![file exists $spef]} { error "report_timing: no SPEF $spef" }
-read_spef $spef
 
-# A SPEF of another layout leaves drivers without parasitics, which would time as ideal wires.
-# Drivers of nets without loads (spare outputs, unused AHB inputs) have no wire to annotate.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {([0-9]+) partially} $annotation -> partial] || $partial != 0} {
-  error "report_timing: $spef leaves drivers partly annotated\n$annotation"
-}
-set unannotated {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
-  set driver [string trim $line]
-  if {$driver eq "" || [string match Found* $driver]} { continue }
-  set object [get_pins -quiet $driver]
-  if {$object eq ""} { set object [get_ports -quiet $driver] }
-  if {$object eq ""} {
-    lappend unannotated $driver
-    continue
+# A placed database, before the tree, is timed with ideal clocks on the placement estimate.
+if {$spef eq "placement"} {
+  source $sdc
+  source $rc_script
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  source $sdc
+  set_propagated_clock [all_clocks]
+  if {![file exists $spef]} { error "report_timing: no SPEF $spef" }
+  read_spef $spef
+
+  # A SPEF of another layout leaves drivers without parasitics, which would time as ideal wires.
+  # Drivers of nets without loads (spare outputs, unused AHB inputs) have no wire to annotate.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {([0-9]+) partially} $annotation -> partial] || $partial != 0} {
+    error "report_timing: $spef leaves drivers partly annotated\n$annotation"
   }
-  set net [get_nets -quiet -of_objects $object]
-  if {$net in {"" NULL}} { continue }
-  if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-    lappend unannotated $driver
+  set unannotated {}
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    set driver [string trim $line]
+    if {$driver eq "" || [string match Found* $driver]} { continue }
+    set object [get_pins -quiet $driver]
+    if {$object eq ""} { set object [get_ports -quiet $driver] }
+    if {$object eq ""} {
+      lappend unannotated $driver
+      continue
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net in {"" NULL}} { continue }
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      lappend unannotated $driver
+    }
   }
-}
-if {$unannotated ne ""} {
-  error "report_timing: $spef has no parasitics for [llength $unannotated] loaded drivers, such as [lrange $unannotated 0 4]"
+  if {$unannotated ne ""} {
+    error "report_timing: $spef has no parasitics for [llength $unannotated] loaded drivers, such as [lrange $unannotated 0 4]"
+  }
 }
 
 # OBJECTS
@@ -90,6 +98,10 @@ foreach sram $srams {
 if {[llength $srams] != 12 || [llength $stage_banks] != 8} {
   error "report_timing: found [llength $srams] SRAMs and [llength $stage_banks] stage banks, not 12 and 8"
 }
+set sram_enables {}
+foreach sram $srams {
+  foreach pin {A_MEN A_WEN A_REN} { lappend sram_enables [get_pins [get_full_name $sram]/$pin] }
+}
 
 # CLASSES
 # Each class is a key, a title, the checks that apply and the path filter. The survivor
@@ -102,7 +114,10 @@ if {$mode eq "func"} {
     [list survivor_loop "Pruner survivor loop" {max min} \
        [list -from [registers_named {^u_pruner\.}] \
        -to [data_pins [registers_named {^u_pruner\.(metric|slot_valid|surv_[a-z]+)\[}]]]] \
+    [list prune_copy "Pruner to message store" {max min} \
+       [list -from [registers_named {^u_pruner\.}] -to [data_pins [registers_named {^u_message\.}]]]] \
     [list sram_inputs "SRAM inputs" {max min} [list -to $srams]] \
+    [list sram_enables "SRAM enables" {max min} [list -to $sram_enables]] \
     [list lanes_to_banks "Lanes to stage banks" {max min} [list -from [registers_named {^u_lanes\.}] -to $stage_banks]] \
     [list llr_capture "LLR capture" {max min} [list -from [ports_named {llr_valid llr_data[*]} input]]] \
     [list llr_ready "LLR ready" {max min} [list -to [ports_named llr_ready output]]] \
@@ -217,8 +232,13 @@ foreach check {max min} title {setup hold} {
       continue
     }
     set path [describe_path [lindex $path_ends 0] $check]
+    # Failing endpoints of the class, one path each.
+    set failing [find_timing_paths -path_delay $check {*}$filter -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max 0.0]
+    set class_tns 0.0
+    foreach path_end $failing { set class_tns [expr {$class_tns + [get_property $path_end slack]}] }
     puts $report ""
-    puts $report "$label ($key): slack [nanoseconds [dict get $path slack]] ns"
+    puts $report "$label ($key): slack [nanoseconds [dict get $path slack]] ns, [llength $failing] failing endpoints, TNS [nanoseconds $class_tns] ns"
     puts $report "  start  [dict get $path start] [clock_note [dict get $path launch]]"
     puts $report "  end    [dict get $path end] [clock_note [dict get $path capture]]"
     set first 1
@@ -226,7 +246,7 @@ foreach check {max min} title {setup hold} {
       puts $report [format "  %-6s %s ns %s" [expr {$first ? "stages" : ""}] [nanoseconds [lindex $stage 0]] [lindex $stage 1]]
       set first 0
     }
-    puts $summary [format "%s %s %s %s %.3f" $mode $corner $title $key [dict get $path slack]]
+    puts $summary [format "%s %s %s %s %.3f failing %d tns %.3f" $mode $corner $title $key [dict get $path slack] [llength $failing] $class_tns]
     lappend details $check $label $filter
   }
 }
