@@ -7,6 +7,8 @@ TOP := rmdec
 BUILD := build/rmdec
 CONFIG := signoff/rmdec.toml
 CONFIG_REVB := signoff/rmdec_revb.toml
+CONFIG_150 := signoff/rmdec_150.toml
+CONFIG_REVB_150 := signoff/rmdec_revb_150.toml
 THREADS ?= 8
 LEAF_ENGINES ?= 3
 CI_MUTANTS ?= ,mutants
@@ -19,7 +21,15 @@ include tools/tools.mk
 # design.json holds the file order and the bench's runs, so they are read from there.
 design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
 RTL := $(call design,["files"])
-SDC_FUNC := constraints/rmdec_func.sdc
+# GRADES
+# One layout serves both grades. It is built on the 150 MHz grade's constraints, and
+# reports, views and the sign-off judge it at each grade (GRADE=125 or GRADE=150).
+SDC_FUNC_125 := constraints/rmdec_func.sdc
+SDC_FUNC_150 := constraints/rmdec_func_150.sdc
+SDC_FLOW := $(SDC_FUNC_150)
+GRADE ?= 125
+SDC_FUNC := $(SDC_FUNC_$(GRADE))
+GRADE_TAG := $(if $(filter 150,$(GRADE)),_150)
 SDC_SHIFT := constraints/rmdec_shift.sdc
 BENCH_LIST := tb/rmdec.f
 
@@ -38,7 +48,7 @@ FLOW_COMMON := $(wildcard $(PNR_HOOKS)/*.tcl)
 stage_inputs = flow/$(1).tcl $(addprefix flow/,$(shell grep -o 'settings/[a-z_]*\.tcl' flow/$(1).tcl 2>/dev/null | sort -u))\
                $(if $(filter final,$(1)),flow/merge_gds.py flow/fill_front.py) $(if $(filter eco,$(1)),flow/eco_nets.py)\
                $(if $(filter fill,$(1)),flow/metal_fill.tcl flow/settings/fill.json)
-FLOW_ENV = RMDEC_HOOKS=$(PNR_HOOKS) RMDEC_BUILD=$(BUILD) RMDEC_SDC=$(SDC_FUNC) RMDEC_SHIFT_SDC=$(SDC_SHIFT) RMDEC_THREADS=$(THREADS)
+FLOW_ENV = RMDEC_HOOKS=$(PNR_HOOKS) RMDEC_BUILD=$(BUILD) RMDEC_SDC=$(SDC_FLOW) RMDEC_SHIFT_SDC=$(SDC_SHIFT) RMDEC_THREADS=$(THREADS)
 # The final layout that extraction, reports and views read: revision A's own final stage, or
 # revision B's ECO database when these are built for revision B (see revb-views).
 FINAL_DEF ?= $(BUILD)/final/final.def
@@ -46,7 +56,7 @@ FINAL_DB ?= $(BUILD)/final/final.odb
 # The cell models of the reports and views: the sign-off's (signoff) or the kit's newer revision
 # (kit), which needs its own REPORTS or VIEWS folder.
 CELL_LIBRARY ?= signoff
-VIEWS_ENV_DB = RMDEC_FINAL_DB=$(FINAL_DB) RMDEC_CELL_LIBRARY=$(CELL_LIBRARY)
+VIEWS_ENV_DB = RMDEC_FINAL_DB=$(FINAL_DB) RMDEC_CELL_LIBRARY=$(CELL_LIBRARY) RMDEC_SDC=$(SDC_FUNC) RMDEC_GRADE_TAG=$(GRADE_TAG)
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
 # Content stamp of a stage: its inputs' hashes and the words given. It is rewritten only when
@@ -122,11 +132,11 @@ hold-margin: $(BUILD)/cts/cts.def
 synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	@$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC),$(SYNTH_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
+	@$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SDC_FLOW),$(SYNTH_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(@D)/stages
-	STAGE_OUT=$(@D) RTL_FILES="$(RTL)" SDC_FUNC=$(SDC_FUNC) LEAF_ENGINES=$(LEAF_ENGINES) THREADS=$(THREADS) \
+	STAGE_OUT=$(@D) RTL_FILES="$(RTL)" SDC_FUNC=$(SDC_FLOW) LEAF_ENGINES=$(LEAF_ENGINES) THREADS=$(THREADS) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" LIBS_SLOW="$(LIBS_SLOW)" \
 	  $(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -h 'FLOW-04[0-2]' $(@D)/synth.log || true
@@ -135,7 +145,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 floorplan: $(BUILD)/floorplan/floorplan.def
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v FORCE
-	@$(call stamp,$< $(SDC_FUNC) $(FLOW_COMMON) $(call stage_inputs,floorplan),$(PNR_VERSION))
+	@$(call stamp,$< $(SDC_FLOW) $(FLOW_COMMON) $(call stage_inputs,floorplan),$(PNR_VERSION))
 
 $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/inputs.sha256
 	$(FLOW_ENV) RMDEC_NETLIST=$(BUILD)/synth/$(TOP).v $(call PNR,$(@D)/floorplan.log) flow/floorplan.tcl > /dev/null \
@@ -147,7 +157,7 @@ define layout_stage
 $(1): $(BUILD)/$(1)/$(1).def
 
 $(BUILD)/$(1)/inputs.sha256: $(BUILD)/$(2)/$(2).def FORCE
-	@$$(call stamp,$(BUILD)/$(2)/$(2).def $(BUILD)/$(2)/$(2).odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) $$(call stage_inputs,$(1)),$$(PNR_VERSION))
+	@$$(call stamp,$(BUILD)/$(2)/$(2).def $(BUILD)/$(2)/$(2).odb $(SDC_FLOW) $(SDC_SHIFT) $(FLOW_COMMON) $$(call stage_inputs,$(1)),$$(PNR_VERSION))
 
 $(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/inputs.sha256
 	$$(FLOW_ENV) $$(call PNR,$$(@D)/$(1).log) flow/$(1).tcl > /dev/null || { tail -30 $$(@D)/$(1).log; exit 1; }
@@ -166,8 +176,9 @@ $(eval $(call layout_stage,fill,eco))
 $(eval $(call layout_stage,final,fill))
 
 # CHECKS ON THE PLACED DESIGN
+# The placed design is held to the constraints that built it, the 150 MHz grade's.
 early: $(BUILD)/place/place.def
-	signoff run $(CONFIG) --early $<
+	signoff run $(CONFIG_150) --early $<
 
 check-floorplan: $(BUILD)/place/place.def
 	python3 $(FLOORPLAN_CHECK) --placed $< --start $(BUILD)/scan_swap/scan_swap.def --settings flow/settings
@@ -373,7 +384,7 @@ $(SPEFS) &: $(FINAL_DEF) flow/extract.tcl flow/settings/common.tcl flow/settings
 
 # TIMING REPORTS
 # One timer session for each mode and corner, with that corner's Liberty and SPEF alone.
-REPORTS := $(BUILD)/reports
+REPORTS := $(BUILD)/reports$(GRADE_TAG)
 TIMING_MODES := func shift
 TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(REPORTS)/$(mode)_$(corner).rpt))
 
@@ -472,7 +483,7 @@ views_session = $(VIEWS_ENV) $(2) $(call PNR,$(1)) $(3) > /dev/null || { tail -3
 
 views: $(VIEWS)/lef/$(TOP).lef $(VIEWS)/verilog/$(TOP).v $(VIEWS)/verilog/$(TOP)_pg.v \
        $(foreach corner,$(SPEF_CORNERS),$(VIEWS)/lib/$(TOP)_$(corner).lib $(VIEWS)/lib/$(TOP)_$(corner).ports) \
-       $(foreach mode,$(TIMING_MODES),$(VIEWS)/sdc/$(TOP)_$(mode).sdc)
+       $(VIEWS)/sdc/$(TOP)_func.sdc $(VIEWS)/sdc/$(TOP)_func_150.sdc $(VIEWS)/sdc/$(TOP)_shift.sdc
 
 $(VIEWS)/lef/$(TOP).lef $(VIEWS)/verilog/$(TOP).v $(VIEWS)/verilog/$(TOP)_pg.v &: $(VIEWS_LAYOUT) flow/views_abstract.tcl flow/settings/route.tcl $(VIEWS_SETTINGS)
 	mkdir -p $(VIEWS)/lef
@@ -486,9 +497,15 @@ $(VIEWS)/lib/$(TOP)_func_undriven.sdc: $(SDC_FUNC)
 $(VIEWS)/lib/$(TOP)_%.lib $(VIEWS)/lib/$(TOP)_%.ports: $(VIEWS_LAYOUT) $(VIEWS_SPEF)/%.spef $(VIEWS)/lib/$(TOP)_func_undriven.sdc flow/views_liberty.tcl $(VIEWS_SETTINGS)
 	$(call views_session,$(@D)/$(TOP)_$*.log,RMDEC_CORNER=$* RMDEC_VIEWS_SDC=$(VIEWS)/lib/$(TOP)_func_undriven.sdc,flow/views_liberty.tcl)
 
-$(VIEWS)/sdc/$(TOP)_%.sdc: $(VIEWS_LAYOUT) $(VIEWS_SPEF)/slow_1p08V_125C.spef $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl $(VIEWS_SETTINGS)
-	mkdir -p $(@D)
-	$(call views_session,$(@D)/$(TOP)_$*.log,RMDEC_MODE=$*,flow/views_sdc.tcl)
+# Each grade's functional SDC, and the shift SDC that both grades share.
+define views_sdc
+$(VIEWS)/sdc/$(TOP)_$(1)$(2).sdc: $(VIEWS_LAYOUT) $(VIEWS_SPEF)/slow_1p08V_125C.spef $(3) flow/views_sdc.tcl $(VIEWS_SETTINGS)
+	mkdir -p $$(@D)
+	$$(call views_session,$$(@D)/$(TOP)_$(1)$(2).log,RMDEC_MODE=$(1) RMDEC_SDC=$(SDC_FUNC_$(4)) RMDEC_GRADE_TAG=$(2),flow/views_sdc.tcl)
+endef
+$(eval $(call views_sdc,func,,$(SDC_FUNC_125),125))
+$(eval $(call views_sdc,func,_150,$(SDC_FUNC_150),150))
+$(eval $(call views_sdc,shift,,$(SDC_SHIFT),125))
 
 # READ-BACK
 # Each model with the abstract in a top of one instance, against the block's own flat timing.
@@ -507,12 +524,12 @@ test-views-readback: $(VIEWS)/readback/compare.txt
 
 # CLOCK TREES
 # Insertion delay, skew and clock-pin slew of each clock, one file for each mode and corner.
-clock-tree: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(VIEWS)/clock_tree/$(corner)_$(mode).txt))
+clock-tree: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(VIEWS)/clock_tree/$(corner)_$(mode)$(GRADE_TAG).txt))
 
 define clock_tree_table
-$(VIEWS)/clock_tree/$(2)_$(1).txt: $(VIEWS_LAYOUT) $(VIEWS_SPEF)/$(2).spef $(SDC_FUNC) $(SDC_SHIFT) scripts/clock_tree.tcl $(VIEWS_SETTINGS)
+$(VIEWS)/clock_tree/$(2)_$(1)$(GRADE_TAG).txt: $(VIEWS_LAYOUT) $(VIEWS_SPEF)/$(2).spef $(SDC_FUNC) $(SDC_SHIFT) scripts/clock_tree.tcl $(VIEWS_SETTINGS)
 	mkdir -p $$(@D)
-	$$(call views_session,$$(@D)/$(2)_$(1).log,RMDEC_MODE=$(1) RMDEC_CORNER=$(2),scripts/clock_tree.tcl)
+	$$(call views_session,$$(@D)/$(2)_$(1)$(GRADE_TAG).log,RMDEC_MODE=$(1) RMDEC_CORNER=$(2),scripts/clock_tree.tcl)
 endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(SPEF_CORNERS),$(eval $(call clock_tree_table,$(mode),$(corner)))))
 
@@ -533,8 +550,9 @@ OWN_CHECKS := xcheck xcheck-netlist test-xcheck-netlist revb-xcheck check-final 
               test-stage-mem-assert timing-correlation test-timing-correlation revb-timing-correlation
 signoff: final revb-rtl revb-synth revb-eco
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(CONFIG_REVB) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(CONFIG) $(CONFIG_150) $(CONFIG_REVB) $(CONFIG_REVB_150); do \
+	  signoff run $$config $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  key=$${check//-/_}; \
 	  listed=$$(grep -c "^$$key[[:space:]]" tb/pending || true); \
@@ -604,7 +622,7 @@ revb-eco: $(REVB_BUILD)/layout/revb.def
 
 $(REVB_BUILD)/layout/inputs.sha256: $(BUILD)/final/final.def FORCE
 	@$(call stamp,$(BUILD)/final/final.def $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(REVB_GATES) flow/revb_eco.tcl flow/revb_map.py \
-	  flow/merge_gds.py flow/fill_front.py flow/metal_fill.tcl flow/settings/common.tcl flow/settings/route.tcl flow/settings/fill.tcl flow/settings/fill.json $(SDC_FUNC),$(PNR_VERSION))
+	  flow/merge_gds.py flow/fill_front.py flow/metal_fill.tcl flow/settings/common.tcl flow/settings/route.tcl flow/settings/fill.tcl flow/settings/fill.json $(SDC_FLOW),$(PNR_VERSION))
 
 $(REVB_BUILD)/layout/revb.def: $(REVB_BUILD)/layout/inputs.sha256
 	$(REVB_ENV) RMDEC_REVB_OUT=$(@D) RMDEC_REVB_MODE=route $(call PNR,$(@D)/eco.log) flow/revb_eco.tcl > /dev/null \

@@ -17,4 +17,4 @@ set_propagated_clock [all_clocks]
 
 # WRITE
 file mkdir $views_dir/sdc
-write_sdc -digits 4 $views_dir/sdc/${top}_$mode.sdc
+write_sdc -digits 4 $views_dir/sdc/${top}_$mode$grade_tag.sdc

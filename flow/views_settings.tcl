@@ -46,6 +46,10 @@ proc corner_spef {corner} {
   return $spef
 }
 
+# GRADE
+# The 150 MHz grade's files carry a suffix; the 125 MHz grade's keep the plain names.
+set grade_tag [expr {[info exists ::env(RMDEC_GRADE_TAG)] ? $::env(RMDEC_GRADE_TAG) : ""}]
+
 proc required_env {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "views: $name is not set"

@@ -29,7 +29,7 @@ proc summary {label values} {
 
 # The table is written beside its place and moved there once every check has passed.
 file mkdir $views_dir/clock_tree
-set table $views_dir/clock_tree/${corner}_$mode.txt
+set table $views_dir/clock_tree/${corner}_$mode$grade_tag.txt
 set report [open $table.part w]
 puts $report "# clock tree of $top, mode $mode, $corner, [file tail [corner_spef $corner]]; times in ns from the clock edge at the port"
 puts $report [format "%-5s %-6s %5s %8s %8s %8s %8s" clock sinks count min mean max skew]
