@@ -34,19 +34,18 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew
 
 # SRAM CLOCKS ON THE TREE
+# Each read data flop's clock is followed up the tree to the root. Read data flops
+# behind a clock gate are followed up through the gate, and the SRAM is hung no
+# lower than the gate's clock input, because a gated SRAM clock would drop its writes.
 set read_flops [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] eq "NULL"} { continue }
   if {[regexp {^(.*)\.dout\\?\[[0-9]+\\?\]} [$inst getName] -> wrapper]} { dict lappend read_flops $wrapper.u_macro $inst }
 }
+set sram_chains [dict create]
 foreach pin $sram_clock_pins {
   set macro [[$pin getInst] getName]
-  set choice "NULL"
-  set best 0
   set chains {}
-  # Read data flops behind a clock gate are followed up through the gate, and the
-  # SRAM is hung no lower than the gate's clock input, because a gated SRAM clock
-  # would drop its writes.
   foreach flop [dict get $read_flops $macro] {
     set net [[$flop findITerm CLK] getNet]
     set chain [list $net]
@@ -67,26 +66,44 @@ foreach pin $sram_clock_pins {
     }
     lappend chains [list $chain [expr {max($sram_clock_lead, $above_gate)}]]
   }
-  # Where every net at that level is full, the SRAM goes one level further up.
-  for {set extra 0} {$extra < 4 && $choice eq "NULL"} {incr extra} {
+  dict set sram_chains $macro $chains
+}
+
+# The SRAM goes on the net that the most of its read data flops share at the
+# level asked for. Where every net at that level is full, it goes further up.
+proc hang_sram {pin level} {
+  global sram_chains cts_cluster_size sram_clock_lead
+  set macro [[$pin getInst] getName]
+  if {[$pin getNet] ne "NULL"} { $pin disconnect }
+  for {set extra 0} {$extra < 4} {incr extra} {
     set uses [dict create]
-    foreach entry $chains {
-      lassign $entry chain level
-      incr level $extra
-      if {$level < [llength $chain]} { dict incr uses [lindex $chain $level] }
+    foreach entry [dict get $sram_chains $macro] {
+      lassign $entry chain lowest
+      set step [expr {max($lowest, $level) + $extra}]
+      if {$step < [llength $chain]} { dict incr uses [lindex $chain $step] }
     }
+    set choice "NULL"
+    set best 0
     dict for {net count} $uses {
-      set fanout [llength [$net getITerms]]
-      if {$fanout <= $cts_cluster_size && $count > $best} {
+      if {[llength [$net getITerms]] <= $cts_cluster_size && $count > $best} {
         set choice $net
         set best $count
       }
     }
-    if {$choice ne "NULL" && $extra > 0} { puts "cts: $macro hung $extra level(s) higher, the nets below are full" }
+    if {$choice ne "NULL"} {
+      $pin connect $choice
+      return [list [$choice getName] [expr {max($level, $sram_clock_lead) + $extra}] $best]
+    }
   }
-  if {$choice eq "NULL"} { error "cts: no clock net with room ahead of the read data flops of $macro" }
-  $pin connect $choice
-  puts "cts: $macro clocked from [$choice getName], ahead of $best read data flops"
+  return {}
+}
+
+set sram_levels [dict create]
+foreach pin $sram_clock_pins {
+  set macro [[$pin getInst] getName]
+  set hung [hang_sram $pin $sram_clock_lead]
+  if {$hung eq ""} { error "cts: no clock net with room ahead of the read data flops of $macro" }
+  dict set sram_levels $macro [lindex $hung 1]
 }
 
 # CONSTRAINTS ON THE TREE
@@ -95,6 +112,57 @@ set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM CLOCK LEAD
+# The lead is the SRAM clock's late arrival at the slow corner ahead of the
+# earliest late arrival among its read data flops, on the placement estimate.
+# An SRAM short of its group's planned lead is hung one level higher, until it
+# has the lead or the next level would be the root's net.
+proc sram_lead {pin} {
+  global read_flops
+  set macro [[$pin getInst] getName]
+  set sram [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+  set earliest 1e9
+  foreach flop [dict get $read_flops $macro] {
+    set earliest [expr {min($earliest, [get_property [get_pins [$flop getName]/CLK] arrival_max_rise])}]
+  }
+  return [list $sram $earliest [expr {$earliest - $sram}]]
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  set short {}
+  foreach pin $sram_clock_pins {
+    set macro [[$pin getInst] getName]
+    set planned [dict get $sram_clock_leads [[[$pin getInst] getMaster] getName]]
+    if {[lindex [sram_lead $pin] 2] < $planned} { lappend short $pin }
+  }
+  if {$short eq ""} { break }
+  set moved 0
+  foreach pin $short {
+    set macro [[$pin getInst] getName]
+    set level [dict get $sram_levels $macro]
+    set previous [[$pin getNet] getName]
+    # A level that gives the same net, as below a clock gate, is passed over.
+    for {set up 1} {$up <= 8} {incr up} {
+      set hung [hang_sram $pin [expr {$level + $up}]]
+      if {$hung eq "" || [lindex $hung 0] ne $previous} { break }
+    }
+    if {$hung eq "" || [lindex $hung 0] eq $previous || [llength [[$block findNet [lindex $hung 0]] getBTerms]] > 0} {
+      hang_sram $pin $level
+      continue
+    }
+    dict set sram_levels $macro [lindex $hung 1]
+    puts "cts: $macro short of its lead, moved from $previous to [lindex $hung 0]"
+    incr moved
+  }
+  if {!$moved} { break }
+  estimate_parasitics -placement
+}
+foreach pin $sram_clock_pins {
+  set macro [[$pin getInst] getName]
+  puts [format "cts: %s clocked from %s, level %d, lead %.3f ns" $macro [[$pin getNet] getName] \
+          [dict get $sram_levels $macro] [lindex [sram_lead $pin] 2]]
+}
 
 set out_dir $build_dir/cts
 file mkdir $out_dir
@@ -133,13 +201,9 @@ report_clock_skew > $out_dir/skew.rpt
 set report [open $out_dir/sram_clocks.rpt w]
 foreach pin $sram_clock_pins {
   set macro [[$pin getInst] getName]
-  set sram [get_property [get_pins $macro/A_CLK] arrival_max_rise]
-  set earliest 1e9
-  foreach flop [dict get $read_flops $macro] {
-    set arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
-    set earliest [expr {min($earliest, $arrival)}]
-  }
-  set line [format "%-28s SRAM %.3f ns, earliest read data flop %.3f ns, lead %.3f ns" $macro $sram $earliest [expr {$earliest - $sram}]]
+  lassign [sram_lead $pin] sram earliest lead
+  set planned [dict get $sram_clock_leads [[[$pin getInst] getMaster] getName]]
+  set line [format "%-28s SRAM %.3f ns, earliest read data flop %.3f ns, lead %.3f ns, planned %.2f ns" $macro $sram $earliest $lead $planned]
   puts $report $line
   puts "cts: $line"
 }
