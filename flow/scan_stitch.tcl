@@ -53,38 +53,89 @@ proc no_chain_end {inst domain} {
   return 0
 }
 
+# CLOCK GATE OF EACH FLOP
+# The first clock gate on the way back from the clock pin, or none.
+proc clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[$inst findITerm GATE] ne "NULL"} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} { return [clock_gate [$input getNet]] }
+  }
+  return {}
+}
+
 set scan_masters {}
 foreach {plain twin} [array get scan_twin] { lappend scan_masters $twin }
 set flops(clk) {}
 set flops(hclk) {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} { continue }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set clock [[$inst findITerm CLK] getNet]
+  set root [clock_root $clock]
   if {$root ni {clk hclk}} { error "scan_stitch: [$inst getName] is clocked from '$root'" }
   lassign [$inst getLocation] x y
-  lappend flops($root) [list $x $y $inst]
+  lappend flops($root) [list $x $y $inst [clock_gate $clock]]
 }
 
 # ORDER
-# A serpentine over horizontal bands, bottom to top, turning at each band.
-proc serpentine {items band} {
-  set rows [dict create]
-  foreach item $items {
-    dict lappend rows [expr {[lindex $item 1] / $band}] $item
+# The flops behind one clock gate are stitched in one run, and the ungated flops in
+# another. The tree builder hangs the gates a few stages below the root, so a hop from
+# one gate's flops to another's is timed on clock paths that part there, and the
+# derates on their unshared 0.5 to 0.9 ns take up most of the hold margin (run 18).
+# Each walk goes to the nearest flop left, and each run starts at the flop nearest to
+# the end of the run before.
+proc nearest_walk {items x y} {
+  set walk {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend walk $item
+    lassign $item x y
+  }
+  return $walk
+}
+
+proc gate_runs {items} {
+  set groups [dict create]
+  foreach item $items { dict lappend groups [lindex $item 3] $item }
+  set centres {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate]
   }
   set ordered {}
-  set forward 1
-  foreach key [lsort -integer [dict keys $rows]] {
-    set row [lsort -integer -index 0 [dict get $rows $key]]
-    if {!$forward} { set row [lreverse $row] }
-    foreach item $row { lappend ordered [lindex $item 2] }
-    set forward [expr {!$forward}]
+  set x 0
+  set y 0
+  foreach centre [nearest_walk $centres 0 0] {
+    foreach item [nearest_walk [dict get $groups [lindex $centre 2]] $x $y] {
+      lappend ordered [lindex $item 2]
+      lassign $item x y
+    }
   }
+  puts "scan_stitch: [llength $items] flops in [dict size $groups] clock gate runs"
   return $ordered
 }
-set band [expr {round($scan_band * $dbu)}]
-set core_order [serpentine $flops(clk) $band]
-set fabric_order [serpentine $flops(hclk) $band]
+set core_order [gate_runs $flops(clk)]
+set fabric_order [gate_runs $flops(hclk)]
 
 set chains {}
 set total [llength $core_order]

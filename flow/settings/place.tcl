@@ -32,5 +32,4 @@ set spare_extra_cells {
 # SCAN
 set core_chains 15
 set fabric_chain 15
-set scan_band 60.0
 set synchronizer_names {(?i)sync}
