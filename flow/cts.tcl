@@ -171,6 +171,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+set_max_transition $max_slew [current_design]
 repair_design
 
 # TEST NETS

@@ -111,6 +111,7 @@ buffer_ports -inputs -outputs
 # placement is improved, which would otherwise pull them towards their loads.
 detailed_placement
 estimate_parasitics -placement
+set_max_transition $max_slew [current_design]
 repair_design -case_ports
 detailed_placement
 foreach flop $capture_flops { $flop setPlacementStatus FIRM }

@@ -63,6 +63,8 @@ report_tns -min
 
 # REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
+set_max_transition $max_slew [current_design]
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -36,6 +36,10 @@ array set scan_twin {
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set ocv_derate 0.05
+# Repairs hold every net to 0.8 ns of slew, well under Liberty's limits. At 150 MHz the last
+# path to fail drove long wires from x1 cells at up to 1.5 ns of slew, and the sign-off read it
+# 0.07 ns short where the router's own extraction read it met (run 18).
+set max_slew 0.8
 
 # TOOL HOOKS
 # Settings that only one place-and-route tool understands live with the tool's files and are
