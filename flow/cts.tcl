@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/cts.tcl
+source [file dirname [info script]]/settings/modes.tcl
 set_thread_count $thread_count
 
 # READ
@@ -8,6 +9,7 @@ define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $build_dir/place/place.odb
+set_mode func
 read_sdc $sdc
 source $rc_script
 set_dont_use $dont_use_cells
@@ -111,6 +113,7 @@ foreach pin $sram_clock_pins {
 set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAD

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/route.tcl
+source [file dirname [info script]]/settings/modes.tcl
 set_thread_count $thread_count
 
 # READ
@@ -9,8 +10,10 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $build_dir/cts/cts.odb
 set ::clock_tree_built 1
+set_mode func
 source $sdc
 set_propagated_clock [all_clocks]
+add_shift_mode
 source $rc_script
 set_dont_use $dont_use_cells
 
