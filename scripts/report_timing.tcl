@@ -116,6 +116,8 @@ if {$mode eq "func"} {
        -to [data_pins [registers_named {^u_pruner\.(metric|slot_valid|surv_[a-z]+)\[}]]]] \
     [list prune_copy "Pruner to message store" {max min} \
        [list -from [registers_named {^u_pruner\.}] -to [data_pins [registers_named {^u_message\.}]]]] \
+    [list reencoder_in "Pruner to re-encoder" {max min} \
+       [list -from [registers_named {^u_pruner\.}] -to [data_pins [registers_named {^u_reencoder\.}]]]] \
     [list sram_inputs "SRAM inputs" {max min} [list -to $srams]] \
     [list sram_enables "SRAM enables" {max min} [list -to $sram_enables]] \
     [list lanes_to_banks "Lanes to stage banks" {max min} [list -from [registers_named {^u_lanes\.}] -to $stage_banks]] \
