@@ -70,17 +70,27 @@ fill spacing leaves, and the chip must not count on more.
 Timing at the boundary
 ----------------------
 
-The block's constraints assume each interface's budget below, counted from
-the mean clock arrival at the block's registers.
+The block is sold at two grades from one layout: ``clk`` at 8.0 ns (125 MHz)
+or 6.666 ns (150 MHz). Its constraints assume each interface's budget below,
+counted from the mean clock arrival at the block's registers.
 
-==================  =====  ======================  =============================
-Interface           Clock  Outside delay           Note
-==================  =====  ======================  =============================
-LLR port            clk    5.2 ns in, 5.2 ns out   the demapper drives late and
-                                                   samples ready early
-Message port        clk    3.6 ns in, 3.6 ns out
-AHB-Lite, irq       hclk   5.0 ns in, 5.0 ns out   ``hresetn`` included
-==================  =====  ======================  =============================
+==================  =====  ======================  ======================  ===========================
+Interface           Clock  125 MHz grade           150 MHz grade           Note
+==================  =====  ======================  ======================  ===========================
+LLR port            clk    5.2 ns in, 5.2 ns out   4.333 ns in and out     the demapper drives late
+                                                                           and samples ready early
+Message port        clk    3.6 ns in, 3.6 ns out   3.0 ns in and out
+AHB-Lite, irq       hclk   5.0 ns in, 5.0 ns out   5.0 ns in and out       ``hresetn`` included
+Crossings, rst_n    -      8.0 ns bound            6.666 ns bound          inside the block
+==================  =====  ======================  ======================  ===========================
+
+The 150 MHz grade's port budgets keep each port's share of the period at
+125 MHz (65% outside on the LLR port, 45% on the message port), not its
+delay in ns. A neighbour that keeps its 125 MHz delays (5.2 ns on the LLR
+port, 3.6 ns on the message port) does not fit the 150 MHz grade, and one
+built for 150 MHz fits both. The fabric clock and the AHB budgets are the
+same in both grades. The views hold the functional SDC of each grade
+(``rmdec_func.sdc``, ``rmdec_func_150.sdc``) and one shift SDC for both.
 
 Every port is timed with an sg13g2_buf_4 driver and a 20 fF load. ``clk`` and
 ``hclk`` are asynchronous to each other, and the block synchronizes every

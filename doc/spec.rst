@@ -412,9 +412,11 @@ RE0, RE1  RM_IHPSG13_1P_256x32_c2_bm_bist   partial codewords of slots 0-3 and 4
 
 The wrappers tie the BIST inputs low and ``A_DLY`` high, and register every
 DOUT bit in a flop with no logic in between. At the slow corner the 512x64
-clock-to-output is 6.42 to 6.56 ns, 6.9 ns with the 5% derate, out of 7.76 ns
-after uncertainty, so the capture flops sit at the macro's pin edge and the
-macro clock must not arrive later than theirs.
+clock-to-output is 6.33 to 6.48 ns at the layout's slews and loads, 6.8 ns
+with the 5% derate. That fits the 7.76 ns left after uncertainty at 125 MHz
+but not the 6.47 ns at 150 MHz, so the capture flops sit at the macro's pin
+edge and each macro is clocked ahead of them by the lead that the section
+Timing grades plans.
 
 Clocks, resets and modes
 ------------------------
@@ -422,13 +424,16 @@ Clocks, resets and modes
 =========  ========  ==========  ===================================================
 Clock      Port      Period      Domain
 =========  ========  ==========  ===================================================
-core       ``clk``   8.0 ns      everything but the register block
+core       ``clk``   8.0 ns      everything but the register block (6.666 ns in
+                                 the 150 MHz grade)
 fabric     ``hclk``  10.0 ns     ``rmdec_ahb_regs`` and the fabric side of crossings
 shift      both      40.0 ns     mode ``shift``
 =========  ========  ==========  ===================================================
 
-The two clocks are asynchronous. Each crossing is bounded by ``set_max_delay
-8.0 -ignore_clock_latency`` with ``set_false_path -hold``.
+The two clocks are asynchronous. Each crossing is bounded to one core period
+by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``:
+8.0 ns in the 125 MHz grade's functional mode, and 6.666 ns in the 150 MHz
+grade's and in the shift mode that both grades share.
 
 ================================  =================================================
 Crossing                          Scheme
@@ -479,9 +484,223 @@ are 1 by case analysis and both clocks run at 40 ns. ``test_mode`` bypasses the
 reset synchronizers. Clock gates are sg13g2_slgcp_1 in ``rmdec_clock_gate``
 with ``scan_en`` on the test enable. There are 16 scan chains, 0 to 14 on
 ``clk`` and 15 on ``hclk``. Flops are swapped for scan flops after the
-floorplan and stitched by location after global placement; no chain ends on a
-synchronizer's first stage. Until stitching, ``scan_out`` is tied low in the
+floorplan and stitched after global placement, the flops behind one clock gate
+in one run, so that few hops cross between branches of the tree; no chain ends
+on a synchronizer's first stage. Until stitching, ``scan_out`` is tied low in the
 RTL.
+
+Timing grades
+-------------
+
+One layout is sold at two grades. It is built on the 150 MHz grade's
+constraints and signed off on both, each with its own limits.
+
+=========================  ====================  ====================
+Budget                     125 MHz grade         150 MHz grade
+=========================  ====================  ====================
+``clk`` period             8.0 ns                6.666 ns
+Setup / hold uncertainty   0.24 / 0.05 ns        0.20 / 0.05 ns
+LLR port, each way         5.2 ns (65%)          4.333 ns (65%)
+Message port, each way     3.6 ns (45%)          3.0 ns (45%)
+AHB port (``hclk``)        5.0 ns of 10.0 ns     5.0 ns of 10.0 ns
+Crossings and ``rst_n``    8.0 ns                6.666 ns
+Shift mode                 40 ns, bounds 6.666   40 ns, bounds 6.666
+Power goal (bench)         56.3 mW at 125 MHz    67.5 mW at 150 MHz
+=========================  ====================  ====================
+
+The port budgets of the 150 MHz grade keep each port's share of the period
+at 125 MHz, and the power goal keeps the energy per cycle (56.3 mW x 8.0 /
+6.666 ns). One shift SDC with 6.666 ns bounds serves both grades.
+
+Where 150 MHz failed
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed layout, timed on its extracted parasitics under the
+150 MHz SDC at the slow corner (``scripts/report_timing.tcl``, run 18), and
+its netlist placed under the same SDC (ideal clocks, placement estimate):
+
+=========================  ===================  ===================
+Class                      Routed: WNS, ends,   Placed: WNS, ends,
+                           TNS                  TNS
+=========================  ===================  ===================
+Overall                    -0.281, 419, -15.1   -0.653, 888, -381.1
+SRAM read                  -0.062, 342, -8.4    -0.653, 512, -329.1
+Pruner to message store    -0.281, 32, -4.3     met
+Pruner to re-encoder       +0.089               met
+Other (engines, others)    -0.185, 41, -1.9     met
+Lanes to stage banks       -0.030, 2, -0.04     +0.499
+SRAM enables               +2.016               +1.694
+AHB in (``hresetn``)       -0.191, 2, -0.38     -0.337, 2, -0.68
+Survivor loop              +0.231               +0.684
+LLR capture / ready        +0.673 / +0.861      +1.143 / +0.480
+Message in / out           +1.144 / +2.156      +0.493 / +2.149
+Crossings, core reset      +4.441 or more       +4.499 or more
+Shift (all classes)        +1.019               +2.934
+=========================  ===================  ===================
+
+Each failing class, what limits it, its fix, and the slack that the new
+base of run 18 keeps at 150 MHz (our timer on the hand-off SPEF, slow
+corner, the same +0.134 ns overall as the sign-off):
+
+- SRAM read. The 512x64 read takes 6.80 ns of clock-to-output with the
+  derate and 0.33 ns of capture flop setup, against a lead of 0.48 to
+  0.66 ns. Fix: a larger clock lead by the tree on the stage banks only
+  (below), planned to give about +0.1 ns. The new base keeps +0.134 ns, and
+  the read is its worst path.
+- Pruner to message store, pruner to re-encoder and the other 41 ends. Weak
+  cells (x1) drive long wires at slews of 1.2 to 1.6 ns, and each such stage
+  takes 1.0 to 1.3 ns. Fix: sizing and buffering of those drivers, by
+  holding every net to 0.8 ns of slew in the layout's repairs, and repair at
+  the 150 MHz period. The new base keeps +0.460 ns to the message store and
+  +0.600 ns to the re-encoder.
+- Lanes to stage banks. The ``write_sel`` fan-out to 64 data pins a bank,
+  and a larger lead takes another 0.3 ns from it. Fix: repair at the
+  150 MHz period, with duplication of the select register per bank as the
+  next step had that fallen short. The new base keeps +1.051 ns.
+- AHB in. ``hresetn`` reaches the core's copy of the fabric reset
+  synchronizer through five buffers of the fabric reset tree (1.06 ns) after
+  its 5.0 ns input delay and 0.58 ns of reference latency. Fix: placement and
+  repair at the 150 MHz bound, which take the synchronizer's branch off the
+  tree. The new base keeps +0.765 ns.
+- SRAM enables need no fix: they keep +2.147 ns at 150 MHz under the lead.
+- Core reset in the shift mode. Not failing on release 1.1 (+1.019 ns), but
+  a trial repaired on the functional mode alone missed it by 0.35 ns: with
+  ``test_mode`` at 1, ``rst_n`` reaches every flop through the reset tree,
+  which only the shift mode times. Fix: the repairs after the tree time the
+  shift mode too. The new base keeps +1.466 ns.
+
+No class called for an RTL change. The survivor loop keeps +0.822 ns and the
+pruner its four cycles.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Every SRAM is clocked ahead of its read data flops, because its read takes
+most of a cycle at the slow corner. One layout serves the 125 MHz grade and
+the 150 MHz grade (``clk`` at 6.666 ns with 0.20 ns setup uncertainty), so
+each SRAM group has one lead that both grades meet. We state a lead as the
+read check sees it at the slow corner: the read data flop's early clock,
+credited with the common path of the tree, less the SRAM's late clock. The
+SRAM hangs on its read data flops' own branch of the tree, so the other
+checks see the same branch under their own derates:
+
+- the input setup checks at the slow corner see 1.05 / 0.95 = 1.105 times
+  the lead,
+- the fast corner's checks see 0.41 to 0.43 of the slow branch delay, late
+  for the read data hold and early for the input hold,
+- the flops that launch the SRAM inputs sit elsewhere on the tree. We allow
+  them 0.20 ns later (slow) and 0.10 ns earlier (fast) than the read data
+  flops. On release 1.1.1 the worst path of each pin class showed up to
+  0.19 ns and 0.08 ns.
+
+The read needs a lead of at least 1.05 x clock-to-output + wire + flop setup
+- (period - uncertainty). The clock-to-output is taken at the worst clock
+slew and read data load of the group on release 1.1.1, and the setup is that
+of the read data flops (sg13g2_sdfrbpq_1 and _2). We allow 12 ps of wire,
+ten times the longest read data wire of release 1.1.1 (1.2 ps), because the
+flops sit at the pin edge and a new placement can move one a row further off.
+
+=======  ==================  ===============  ==========  ==========  ============  ================  ==================
+Group    Memories            Clock-to-output  Need,       Need,       Planned lead  Read slack at     Read data hold at
+                             (slow)           125 MHz     150 MHz                   150 MHz           the fast corner
+=======  ==================  ===============  ==========  ==========  ============  ================  ==================
+512x64   S0-S7               6.33-6.48 ns     -0.61 ns    0.69 ns     0.80-0.90 ns  +0.11 ns          +1.83 ns
+256x32   FB0, FB1, RE0, RE1  5.06-5.21 ns     -1.94 ns    -0.65 ns    0.45-0.75 ns  +1.10 ns          +1.45 ns
+=======  ==================  ===============  ==========  ==========  ============  ================  ==================
+
+- 512x64. Only the 150 MHz grade needs a lead, 0.69 ns. We plan 0.80 to
+  0.90 ns on every bank. The lower bound keeps 0.11 ns over the need for the
+  spread between banks (0.07 ns on release 1.1.1, where every bank hangs at
+  the same point of its branch) and for routing changes. The upper bound
+  limits what the input paths give up. Release 1.1.1's banks have 0.59 to
+  0.66 ns, so at 150 MHz the timer reads -0.06 ns on S5 and fails seven of
+  the eight banks (S1 passes by 7 ps). Each bank hangs on its read data
+  gate's clock input, the lowest point that does not gate its writes, and
+  one level higher is not enough for six of them, so the tree stage climbs
+  until each bank has its lead.
+- 256x32. The read needs no lead at either grade. The lead cannot go below
+  the data gate's clock input (0.47 to 0.59 ns on release 1.1.1), and the
+  input hold lives on what the lead gives, so we keep the release's 0.45 to
+  0.75 ns.
+- The tree stage measures its leads as late arrivals on the placement
+  estimate, and plans 0.95 ns there for the 512x64 banks and 0.30 ns for the
+  256x32 memories (which their gates' clock inputs already give). On release
+  1.1.1 that figure was 0.05 to 0.10 ns above the routed lead of this section
+  on every SRAM.
+
+The input pins then keep the time below. Setup is the slow model's at the
+worst input slew of that pin on release 1.1.1, hold the fast model's at its
+smallest slew, both at the worst clock slew of the group's SRAM pins. "Keeps"
+is the latest arrival at the pin after the launch clock edge, the launch
+flop's clock-to-output included (0.38 to 0.39 ns late at the slow corner),
+with the planned lead's upper bound. "Hold path" is the least early arrival
+after the launch clock edge, with the lower bound. The launch flop's own
+clock-to-output gives 0.11 ns of it at the fast corner. The stage banks tie
+``A_BM`` high.
+
+=======  ==========  ====  ============  ===========  ================  ================  ============
+Group    Pin         Edge  Setup (slow)  Hold (fast)  Keeps, 125 MHz    Keeps, 150 MHz    Hold path
+=======  ==========  ====  ============  ===========  ================  ================  ============
+512x64   ``A_ADDR``  rise  -0.476 ns     0.336 ns     7.041 ns          5.747 ns          0.158 ns
+512x64   ``A_ADDR``  fall  -0.345 ns     0.281 ns     6.910 ns          5.616 ns          0.103 ns
+512x64   ``A_DIN``   rise  -0.461 ns     0.399 ns     7.026 ns          5.732 ns          0.221 ns
+512x64   ``A_DIN``   fall  -0.362 ns     0.353 ns     6.928 ns          5.634 ns          0.175 ns
+512x64   ``A_MEN``   rise  0.475 ns      0.174 ns     6.090 ns          4.796 ns          -0.004 ns
+512x64   ``A_MEN``   fall  0.593 ns      0.160 ns     5.973 ns          4.679 ns          -0.018 ns
+512x64   ``A_WEN``   rise  0.521 ns      0.177 ns     6.044 ns          4.750 ns          -0.001 ns
+512x64   ``A_WEN``   fall  0.637 ns      0.162 ns     5.929 ns          4.635 ns          -0.016 ns
+512x64   ``A_REN``   rise  0.170 ns      0.192 ns     6.395 ns          5.101 ns          0.014 ns
+512x64   ``A_REN``   fall  0.353 ns      0.177 ns     6.213 ns          4.919 ns          -0.001 ns
+256x32   ``A_ADDR``  rise  -0.553 ns     0.359 ns     7.284 ns          5.990 ns          0.324 ns
+256x32   ``A_ADDR``  fall  -0.419 ns     0.301 ns     7.150 ns          5.856 ns          0.267 ns
+256x32   ``A_DIN``   rise  -0.562 ns     0.352 ns     7.293 ns          5.999 ns          0.317 ns
+256x32   ``A_DIN``   fall  -0.515 ns     0.325 ns     7.246 ns          5.952 ns          0.291 ns
+256x32   ``A_BM``    rise  -0.559 ns     0.341 ns     7.290 ns          5.996 ns          0.306 ns
+256x32   ``A_BM``    fall  -0.512 ns     0.315 ns     7.243 ns          5.949 ns          0.280 ns
+256x32   ``A_MEN``   rise  0.474 ns      0.167 ns     6.258 ns          4.964 ns          0.133 ns
+256x32   ``A_MEN``   fall  0.591 ns      0.152 ns     6.140 ns          4.846 ns          0.117 ns
+256x32   ``A_WEN``   rise  0.503 ns      0.174 ns     6.228 ns          4.934 ns          0.139 ns
+256x32   ``A_WEN``   fall  0.617 ns      0.161 ns     6.114 ns          4.820 ns          0.127 ns
+256x32   ``A_REN``   rise  0.137 ns      0.186 ns     6.594 ns          5.300 ns          0.151 ns
+256x32   ``A_REN``   fall  0.326 ns      0.171 ns     6.406 ns          5.112 ns          0.136 ns
+=======  ==========  ====  ============  ===========  ================  ================  ============
+
+The enables are the tightest pins. ``A_WEN`` and ``A_MEN`` falling have a
+setup of 0.59 to 0.64 ns at their slews and keep 4.64 to 4.85 ns at
+150 MHz, about 1.1 ns less than address and data, whose setup is negative.
+``A_REN`` (the inverse of the write enable in the wrappers) comes next.
+Release 1.1.1's own paths tell a different story. Taking the timer's slack
+at 125 MHz, less the shorter period and the larger lead, the enable paths
+keep over 1.6 ns of slack at 150 MHz. The class that does not fit is the
+lanes' write data into the stage banks: 1.26 ns of slack at 125 MHz becomes
+about -0.03 ns at 150 MHz with the release's lead and about -0.36 ns with
+the planned one. The 150 MHz grade therefore needs those paths about
+0.4 ns shorter.
+
+The figures rest on the kit's SRAM models at the slow and fast corners and
+on clock slews, input slews and read data loads read with the timer from
+release 1.1.1's routed layout, so a new tree or placement moves them. The
+models leave these points open:
+
+- They give no minimum cycle time, only a 0.4 ns minimum clock pulse. They
+  do not say whether a 512x64 macro accepts a 6.666 ns cycle at the slow
+  corner, where its access takes up to 6.48 ns.
+- ``A_DLY`` has no timing arc and no condition, so the models do not say
+  which delay setting they describe. The wrappers tie it high.
+- The address check applies only in an enabled access, and the data and
+  mask checks only in a write. The timer and this budget apply them in
+  every cycle.
+- The SRAM models measure slews between 30% and 70% with a slew derate of
+  0.5, and the cells between 20% and 80%. The timer converts between the
+  two, and every slew at an SRAM pin here is in the SRAM models' measure. On
+  nine checks and delays of release 1.1.1 the budget's table lookups agree
+  with the timer's within 0.1 ps.
+- The fast SRAM models are characterized at -55 C and the cells at -40 C.
+
+``scripts/sram_budget.py`` reads the models and writes these figures, with
+the setup and hold at the table's first and last data slew and at a typical
+slew (0.18 ns slow, 0.065 ns fast), to ``scripts/sram_budget.txt``. It stops
+with an error when a model, pin or table it needs is missing or unreadable.
 
 Floorplan
 ---------
