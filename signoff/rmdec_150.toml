@@ -143,6 +143,10 @@ reason = "the register block has no wait states and always answers OKAY"
 figure = "power_mw"
 max = 67.5
 
+# The bench workload runs the core clock at the grade's period.
+[power]
+workload = "test=workload +period_ns=6.666"
+
 # DECKS
 # The kit's extra rules run on one core and took over two hours on this die (run 05, no marker).
 # A release of a block this size leaves them out, so the working runs do too.

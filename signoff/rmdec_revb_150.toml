@@ -153,6 +153,10 @@ reason = "the register block has no wait states and always answers OKAY"
 figure = "power_mw"
 max = 67.5
 
+# The bench workload runs the core clock at the grade's period.
+[power]
+workload = "test=workload +period_ns=6.666"
+
 # BENCH
 # The sign-off takes at most 12 runs of the bench, so revision A's second draw of both resets
 # runs beside them.
