@@ -5,8 +5,11 @@ Pileus-RMDEC is delivered as one hardened block, ``rmdec``, with its GDS, LEF,
 Liberty at the three corners, the final netlist, SPEF and the SDC of each
 mode. These notes are for the chip team that places it. The figures are those
 of release 1.1.1's revision A (run 17), built from its filled layout, unless a
-revision B figure is named. The views of release 1.0 (run 12) and release 1.1
-(run 15) differ in the figures below, not in the ports.
+revision B figure is named or a figure names run 18. The views of release 1.0
+(run 12) and release 1.1 (run 15) differ in the figures below, not in the
+ports. The new base on main (run 18), built for both grades, keeps the ports,
+pins, outline and supplies; its timing, clock-tree and IR figures are in run
+18's record until it is released.
 
 Placement and pins
 ------------------
