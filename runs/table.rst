@@ -48,6 +48,10 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
 17   release 1.1.1: fill and      sign-off    +1.01    0.00   +0.08       0       0 (sign-off DRC: 0)    2.42
      density rules on release     (both)
      1.1's cells
+18   new base for both grades:    sign-off    +0.134   0.00   +0.079      0       0 (sign-off DRC: 0)    2.47
+     150 MHz SDC, SRAM lead,      checks at   (150)
+     gate-run scan chains, slew   both        +0.791
+     cap, shift-mode repair       grades      (125)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
@@ -65,4 +69,7 @@ Run 15 is the release run of release 1.1 (6,048 tie cells); the trial layouts
 before it, each stopped at the fault that its record lists, have no row.
 Run 17 is the release run of release 1.1.1, release 1.1's cells and wires with
 fill; the sign-off's extraction leaves the fill out, so its slack figures are
-run 15's, and its DRC count covers the density rules too.
+run 15's, and its DRC count covers the density rules too. Run 18's row is the new
+base on main, judged by every sign-off check but the record and the kit's
+extra rules (the grade's own checks at both grades); its trial layouts 18a
+to 18d are in its record.

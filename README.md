@@ -5,12 +5,14 @@ m from 6 to 10 and r up to 3, in IHP SG13G2. It keeps 8 paths, decodes by
 recursive Plotkin splitting with 64 split/merge lanes, three 32-point
 Hadamard-transform leaf engines and a 16-to-8 pruner, and runs at 125 MHz on
 its core clock with an AHB-Lite register block on a 100 MHz fabric clock.
-It is one flat block of about 119,500 synthesized cells and twelve SRAMs.
+It is one flat block of about 121,000 synthesized cells and twelve SRAMs.
+From the new base on main (run 18) one layout also serves a 150 MHz grade;
+that base is not a release yet (see Status).
 
 ![Routed layout of rmdec](doc/images/rmdec_layout.png)
 
-The picture is the routed layout of release 1.1.1's revision A (run 17;
-revision B differs from it only in metal and has no picture of its own),
+The picture is the routed layout of the new base's revision A on main (run
+18; revision B differs from it only in metal and has no picture of its own),
 with its Metal4 (upright) and Metal5 wires, drawn by `make picture`, which
 leaves out the fill. The eight stage banks ring the lanes,
 the frame buffers sit at the west end by the LLR port and the re-encoder
@@ -71,8 +73,39 @@ free spot in the filled piece; commit 130ba21 fixes that test alone, and in
 the same clone it passed (11 of 11) with no stage rebuilt. Commit 130ba21 is
 release 1.1.1. A CI dry run of 130ba21 in a clean clone with an empty HOME
 passed in 40 minutes. The kit's extra rules, which the release bars leave out
-at this size, were started on both revisions in this session but stopped for
-memory before they reported (open, below).
+at this size, ran on release 1.1.1's masks in run 18: revision A in 1 h 57 min
+with 0 markers (862 rules and density), revision B in 2 h 07 min with 0
+markers.
+
+## The new base on main
+
+Main holds a new base for both revisions (run 18), built for a second grade
+of the block at 150 MHz (`clk` at 6.666 ns, the port budgets at the same
+share of the period, `signoff/rmdec_150.toml` and
+`signoff/rmdec_revb_150.toml` on the locked 150 MHz limits). One layout
+serves both grades. It is not a release yet: the kit's extra rules, the
+record and the release run have not run on it (Status).
+
+- Synthesis and layout build on the 150 MHz grade's SDC. The sign-off counts
+  120,949 synthesized cells (119,524 for release 1.1).
+- The clock tree stage plans an SRAM clock lead per group: the 512x64 stage
+  banks lead their read data flops by 0.95 ns or more on the placement
+  estimate, which the read needs at 150 MHz (0.69 ns from the models,
+  `scripts/sram_budget.py`); the 256x32 memories need none.
+- The scan chains are stitched in clock-gate runs, which takes the scan hops
+  under the hold margin from 2,146 to 74 and their hold buffers from 2,534 to
+  90 (run 18; release 1.1 had 4,214 hold buffers in all).
+- Repairs hold every net to 0.8 ns of slew, and the tree and routing repairs
+  time the shift mode beside the functional one.
+- Release 1.1's layout missed 150 MHz by 0.281 ns at 419 endpoints (SRAM
+  read, the pruner's copies to the message store, the `hresetn`
+  synchronizer); the specification's section Timing grades gives each class
+  and its fix. No class needed an RTL change, so the RTL, the model and the
+  bench are release 1.1's.
+
+Four trial layouts led to this flow; their figures are in run 18's record.
+The trials built with 4 threads and the base with 8 give the same final DEF,
+byte for byte.
 
 ## Targets and results
 
@@ -96,11 +129,34 @@ sign-off gave the same for each.
 | Static IR drop | 3% per rail | 0.07% (0.82 mV, VDD), VSS 0.08% (0.96 mV), both at the register block | the same | 0.07% (VDD), 0.08% (VSS, 0.96 mV), as release 1.1 | 0.08% (0.97 mV, VSS), as release 1.1 | sign-off IR check |
 | Density | the kit's rules | not run, no fill | not run, no fill | 0 markers; Metal2 35.33% the closest to its limit (at least 35%) | 0 markers; Metal2 35.32% | sign-off DRC check with `density`; `scripts/density_report.py` |
 | DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 0 markers (590 rules and density), LVS clean | 0 markers (590 rules and density), LVS clean | sign-off DRC and LVS checks |
-| DRC, the kit's extra rules | clean, no waiver | not run | not run | no result (stopped for memory, open) | no result (stopped for memory, open) | sign-off DRC check with `extra_rules` |
+| DRC, the kit's extra rules | clean, no waiver | not run | not run | 0 markers, 862 rules and density, 1 h 57 min (run 18) | 0 markers, 2 h 07 min (run 18) | sign-off DRC check with `extra_rules` |
 | Clock slew at flops, typical | 150 ps (sign-off) | 63.9 ps | 63.9 ps | 63.9 ps | 63.9 ps | sign-off clocks check |
 | Base layers | XOR empty | - | empty: 139 layers compared, every one the same | - | empty: 139 layers compared (Activ fill among them), metal fill skipped with the routing | `make xor` |
 | Equivalence | exact | two proofs EQUIVALENT | two proofs EQUIVALENT | two proofs EQUIVALENT | two proofs EQUIVALENT | `make equivalence`, `make revb-equivalence` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`, 29 passed) | SIGNOFF PASS (`--record`, 30 passed) | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed) | runs 15 and 17 |
+
+### The new base on main (run 18)
+
+The new base's figures come from the sign-off's checks run with `--only`
+(every check but the kit's extra rules and the record, the grade's own checks
+with each configuration), our own checks and reports, all on the layout that
+main builds (run 18). Setup is at the slow corner and hold at the fast
+corner.
+
+| Target | 125 MHz grade, A | 125 MHz grade, B | 150 MHz grade, A | 150 MHz grade, B | Source |
+|---|---|---|---|---|---|
+| Core clock, setup | +0.791 ns of 8.0 ns | +0.791 ns | +0.134 ns of 6.666 ns (the 512x64 read) | +0.134 ns | sign-off slack check |
+| Hold | +0.079 ns | +0.079 ns | +0.079 ns | +0.079 ns | sign-off slack check |
+| Shift mode, setup | +1.466 ns (`rst_n` under `test_mode`, 6.666 ns bound) | the same layout | +1.466 ns | the same layout | sign-off slack check |
+| RM(3,10) codeword | 2,749 cycles | 2,749 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check (the RTL is release 1.1's) |
+| Power, bench workload | 52.27 mW at 125 MHz (at most 56.3 mW; release 1.1: 51.72) | 52.27 mW | 62.50 mW at 150 MHz (at most 67.5 mW) | 62.49 mW | sign-off power check and goals |
+| Size | 120,949 synthesized cells; cell area 2,468,834 um2 (release 1.1: 2,415,790) | 120,796 synthesized cells (its own synthesis); 77 spares rewired, no cell added, removed, moved or resized | the same | the same | sign-off size and placement checks |
+| Static IR drop | 0.06% (0.71 mV) | 0.06% (0.73 mV) | 0.06% (0.77 mV) | 0.06% (0.77 mV) | sign-off IR check |
+| Spares | 2.62% of the cell area, 96.8 um reach (342 sets) | 77 used, 3,457 left | the same | the same | floorplan check; `make spares-report` |
+| Hold buffers | 2,616 (release 1.1: 4,214) | the same | the same | the same | layout logs |
+| DRC with density, LVS | 0 markers (590 rules and density, 48 min); LVS clean | 0 markers (590 rules and density, 41 min); LVS clean | the same files | the same files | sign-off drc and lvs checks |
+| DRC, the kit's extra rules | not run | not run | the same files | the same files | - |
+| Base layers | - | XOR empty | - | XOR empty | `make xor` |
 
 ## Revision B
 
@@ -117,95 +173,80 @@ with revision A's on every base layer, and `make spares-report` lists the
 spares used and left (`scripts/spares_revb.txt`, generated). Run 11's ECO had
 three faults (TIE never cleared, two reset leaves at fanout 9, two ports
 without a buffer); their causes and fixes are in run 12's record. On release
-1.1's base the same lists map onto 77 of its spares (run 15). The spare flop
-that holds the tie flag is `spare_124_9` there, and `signoff/rmdec_revb.toml`
-names it in the crossing that qualifies the flag. Since release 1.1.1 the ECO
+1.1's base the same lists map onto 77 of its spares (run 15), and on the new
+base of main onto 77 of its spares (run 18). The spare flop that holds the
+tie flag is `spare_183_9` on the new base (`spare_124_9` in release 1.1),
+and the revision B configurations name it in the crossing that qualifies
+the flag. Since release 1.1.1 the ECO
 stage takes out revision A's metal fill before it reroutes, fills its own
 metal afterwards and copies revision A's Activ fill unchanged.
 
 ## Status
 
+Release 1.1.1 (commit 130ba21) is the latest release. Main holds the new
+base of run 18, whose figures stand in its own table above.
+
 Closed:
 
+- The 150 MHz grade on the new base (run 18): every sign-off check but the
+  record and the kit's extra rules passes on revision A at both grades
+  (+0.134 ns at 150 MHz, +0.791 ns at 125 MHz, hold +0.079 ns, 62.50 and
+  52.27 mW, the DRC deck with density 0 markers, LVS clean), and so it does
+  on revision B (29 checks at 150 MHz, the frozen base among them, and the
+  DRC deck with density, 0 markers), with
+  +0.791 ns and 52.27 mW at 125 MHz. The goals are met across the runs: a
+  run that times one grade's checks alone reports its goals check as an
+  error for the figures (cycles, die area, frozen cells) that only the other
+  run measures, and those met their goals there.
+- Where 150 MHz failed on release 1.1, by class, with each class's fix and
+  the SRAM clock lead of each group pin by pin from the models (the
+  specification's section Timing grades, `scripts/sram_budget.py`).
+- The cause of release 1.1's hold buffers: a scan order that ignored clock
+  gates, on a tree that hangs 15 gates high. Stitching by clock-gate runs
+  took the scan hops under the margin from 2,146 to 36 on release 1.1's
+  netlist and from 4,214 hold buffers to 1,604 (run 18).
+- The kit's extra DRC rules on release 1.1.1's masks: revision A 0 markers
+  in 1 h 57 min, revision B 0 markers in 2 h 07 min (run 18).
 - Release 1.1.1 (run 17): both revisions filled, held to the kit's density
   rules and signed off, with SIGNOFF PASS under the release bars on both
-  configurations and every own check passing, the XOR empty with the Activ
-  fill compared, and the timer correlation within -2.0 to +0.5 ps on the
-  filled layouts. Revision B is held to the power goal (51.72 mW).
-- The timer correlation (run 16): with the sign-off's SPEF corner factors our
-  timer agrees with the sign-off within -2.0 to +0.5 ps on the 20 worst setup
-  endpoints and -0.1 to +0.3 ps on the 20 worst hold endpoints of release 1.1,
-  on both revisions. OpenROAD's own timer on the same inputs read the same
-  30 ps as ours, which pointed at the SPEF and not the timer.
-- A prune and a pass start in the same cycle: the interface states the
-  outcome, a check bound into the stage memory stops any bench run of
-  `make sim` in which both come, and `make test-stage-mem-assert` sees it
-  fire on a doctored sequencer; the unit bench checks the outcome.
-- Release 1.1 (run 15): the power goal, 51.72 mW against at most 56.3 mW.
-  The two power-only mutants that the locked bench cannot see fail the unit
-  benches of the SRAM wrappers and the stage memory.
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review
-  table (`doc/design_review.rst`), the bit-exact model (`model/`), the full
-  RTL at `LEAF_ENGINES = 3`, and the testbench.
-- Our own checks, each seen to fail on a bad input in its test: the
-  four-state reset check of the RTL and of both routed netlists, the
-  routed-layout check, the scan shift through all 16 chains, the floorplan
-  check, the exact equivalence proofs of both revisions, the base-layer XOR,
-  the timer correlation and the stage memory check.
-- Hand-off views and reports of both revisions (`make views`,
-  `make revb-views`, `make timing-reports`, `make ir-reports`,
-  `make revb-reports`) and `doc/integration.rst`, with the fill and what the
-  chip's fill may add, rebuilt from the filled layouts (run 17; readback
-  passed on both revisions).
+  configurations and every own check passing.
+- The timer correlation (run 16), the prune and pass start check, release
+  1.1's power goal (run 15), the specification, interface, review table,
+  model, RTL and testbench, and our own checks, each seen to fail on a bad
+  input in its test (the four-state reset checks, the routed-layout check,
+  the scan shift, the floorplan check, the equivalence proofs, the
+  base-layer XOR, the timer correlation and the stage memory check).
 
 Open, or not checked:
 
-- The kit's extra DRC rules on release 1.1.1's masks (and on release 1.1's)
-  have no result. Both runs were stopped for memory before they reported:
-  the sign-off now runs the extra rules in five parts at once (about 20 GB a
-  revision), which did not fit beside the release run (run 17). Run 13 found
-  0 markers on release 1.0 in about three hours a revision; the next run
-  needs a session of its own.
-- The sign-off's extraction does not read the fill, so its slack, power and
-  IR figures leave the fill out. The router's extraction, which counts the
-  fill as grounded metal, bounds the effect at 44 ps of setup slack (0.914 ns
-  left) and +12 ps of hold; the power that the fill's capacitance adds was not
-  measured.
-- The sign-off refuses a bench that reaches inside the design, so the stage
-  memory check runs in our own simulations (`make sim`) and not in the
-  sign-off's bench runs.
-- Hold has 80 ps in hand at the fast corner against the 50 ps uncertainty in
-  the constraints. Release 1.1 has 4,214 hold buffers against 2,683 in release
-  1.0; the cause is not analysed yet.
-- Two mutants survive that no port can show (the sign-off numbers them 14
-  and 107): `u_pruner.cand_bits0[23]` bit 7 and `group_count[3]` in
-  `rtl/rmdec_lanes.sv`. A lockstep simulation saw them change internal
-  signals and no port, and exact proofs of each did not finish (run 10).
-  Other mutants that only hold a clock gate or a bank enable open would
-  survive the unit benches too.
-- The sign-off's rtl check is not a full proof (88 of 56,319 compare points
-  rest on random cycles); our own equivalence is exact.
-- Our timer reads output ports whose delay is given against a reference pin
-  more pessimistically than the sign-off (up to 67 ps of hold on the message
-  outputs and 154 ps of setup on `llr_ready` in revision B, run 13). The
-  models carry no port budget and are not affected.
-- The sign-off times with the flow platform's cell models (revision 0.1.3).
-  With the kit's newer revision 0.1.4 release 1.1 keeps 0.906 ns of setup
-  slack and 0.057 ns of hold slack (run 15).
-- Known weaknesses of our own checks: the floorplan check reads special wires
-  only as two-point segments and compares TopMetal2 wires with each other, not
-  with pin shapes or fill; the scan shift runs at zero delay; the XOR compares
-  texts by place, not by string; the reset check holds every input at 0, runs
-  at zero delay, never enters scan mode, and takes the reasons of the 247
-  registers without reset from the structure; `make ir-reports` uses a stated
-  activity, not the bench workload.
-- Power levers of run 14 that were not used (spare flops on gated leaves,
-  gates on the other 29 ungated registers, writes held back from invalid
-  slots, fewer hold buffers).
-- `tb/pending` is the open list. It holds two rows, `rmdec_extra:drc` and
-  `rmdec_revb_extra:drc`, for the extra rules above; every check of the two
-  release configurations, every bench test and every own check of run 17
-  passes.
+- Release 1.2 is not made. On the new base the kit's extra rules, the
+  record, a whole sign-off run of any configuration and the release run have
+  not run, and `make signoff` from a clean clone of main has not run; the
+  figures in `runs/signoff.csv` are still release 1.1.1's, so the record
+  check of the 125 MHz configurations would fail on the new base until a
+  whole run writes them again (the 150 MHz configurations have none yet).
+  Revision A's hand-off views were rebuilt from the new base (`make views`:
+  LEF, netlists, Liberty at three corners with the read-back passing, and
+  the SDC of each grade and mode), with the timing reports and clock-tree
+  tables of both grades and the IR report; revision B's views and reports
+  and the timer correlation were not.
+- The new base has 2,616 hold buffers. The scan hops take 90 of them; most
+  of the rest hold paths between flops behind different clock gates, whose
+  clocks the SRAM lead slows where four stage banks hang on upper tree nets
+  with 790 to 1,154 um of wire to the SRAM pin. Driving those SRAM clocks
+  through a buffer at the top of the wire is the next step, not tried.
+- The fill's power is not measured and the sign-off's extraction does not
+  read the fill (run 17).
+- The stage memory check runs in our own simulations only, since the
+  sign-off refuses a bench that reaches inside the design.
+- Surviving mutants that no port can show (14 and 107), and the power-only
+  ones that the unit benches kill (12 and 105), as before.
+- The sign-off's rtl check is not a full proof; our timer's reference-pin
+  output pessimism; the sign-off's older cell models; the known weaknesses
+  of our own checks; the unused power levers of run 14 (all as in run 17's
+  record).
+- `tb/pending` is the open list, and it is empty: both extra-rule runs on
+  release 1.1.1's masks passed, and nothing that ran on the new base failed.
 
 ## Use
 
@@ -222,7 +263,8 @@ runs each step.
   memory with their mutant test, the stage memory check's test, the
   four-state reset check, the flow through detailed routing and fill with a
   check of the routed layout, the scan shift
-  check and its test, the early sign-off on the placed DEF, the floorplan
+  check and its test, the early sign-off on the placed DEF at the 150 MHz
+  grade, the floorplan
   check and its test, the equivalence of the final netlist, and for revision
   B the ECO stage, its equivalence, the reset checks of both routed netlists
   with their register tables and tests, its scan shift, and the base-layer
@@ -231,13 +273,21 @@ runs each step.
   database under `build/rmdec/<stage>/` and is redone only when its inputs'
   content changes.
 - `make signoff` builds both revisions from the RTL to GDS, the ECO included,
-  runs the sign-off command on `signoff/rmdec.toml` and
-  `signoff/rmdec_revb.toml`, then every own check of both to its end
-  (`SIGNOFF_FLAGS=--record` or `--release` are passed on to both runs). A
-  failing own check counts as open only where `tb/pending` lists it under its
-  target's name with underscores.
+  runs the sign-off command on the four configurations (`signoff/rmdec.toml`
+  and `signoff/rmdec_revb.toml` for the 125 MHz grade,
+  `signoff/rmdec_150.toml` and `signoff/rmdec_revb_150.toml` for the 150 MHz
+  grade, all on the same layout files), then every own check of both
+  revisions to its end (`SIGNOFF_FLAGS=--record` or `--release` are passed on
+  to every run). A failing own check counts as open only where `tb/pending`
+  lists it under its target's name with underscores. The configurations
+  `signoff/rmdec_extra.toml` and `signoff/rmdec_revb_extra.toml` add the
+  kit's extra DRC rules, run with `--only drc` on their own.
+- The layout is built on the 150 MHz grade's SDC. `GRADE=150` (default 125)
+  makes `make timing-reports` and `make clock-tree` judge it at the 150 MHz
+  grade, into files and folders that carry `_150`.
 - `make views`, `make timing-reports`, `make ir-reports`, `make clock-tree`
-  build revision A's hand-off views and reports under `build/rmdec`;
+  build revision A's hand-off views and reports under `build/rmdec`, the
+  views with the functional SDC of each grade;
   `make revb-views` and `make revb-reports` build revision B's under
   `build/revb` (see `doc/integration.rst`). `make timing-correlation` and
   `make revb-timing-correlation` compare our timer with a sign-off run of the
