@@ -246,6 +246,14 @@ the worst clock slew is 109.3 ps at a flop and 246.9 ps at an SRAM clock pin
 Our IR report, at its stated activity, reads 0.57% on VDD and 0.71% on VSS,
 worst at S7.
 
+A CI dry run (``.ci/run`` in a clean clone of ad80ed6, with an empty HOME)
+passed in 45 minutes and built the same final DEF, byte for byte: the flow,
+the early check on the 150 MHz configuration (4 passed), the routed-layout
+check, both revisions' equivalence proofs (EQUIVALENT), reset checks, scan
+shifts and the XOR. CI aims at 30 minutes; this run shared the machine with
+sign-off runs. The commits after ad80ed6 change documents and ``tb/pending``
+only.
+
 The first run of the 150 MHz configuration failed its power and IR checks,
 because the bench workload ran ``clk`` at its default 8.0 ns; the 150 MHz
 configurations now pass the bench ``+period_ns=6.666``, and those checks
