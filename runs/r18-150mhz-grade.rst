@@ -8,6 +8,19 @@ kit's extra DRC rules on release 1.1.1's masks, which release 1.1.1 left
 open. All runs are on this machine with the tools of ``tools/README.rst``
 and signoff 1.6d.
 
+Commits
+-------
+
+- Release 1.1 at 150 MHz: release 1.1.1's layout (commit 130ba21), timed
+  with ``scripts/report_timing.tcl`` and the SDCs as committed in 3d7d55f.
+- Trials: 18a is the flow of 4457d05, 18b of e3b1af5, 18c of ea7a1df and
+  18d of 3e9ff4f (each built from a working copy equal to that commit's flow
+  files). The extra-rule runs used a clean clone of 130ba21.
+- The new base: built by ad80ed6 (flow files equal to 3e9ff4f's), on which
+  every sign-off run, our own checks, the reports and views of this record
+  and the CI dry run ran. The commits after ad80ed6 change documents and
+  ``tb/pending`` only.
+
 Release 1.1 at 150 MHz
 ----------------------
 
@@ -234,6 +247,55 @@ it: the routed-layout check (6 passed), the floorplan check (spares 2.62%
 of the cells, 96.8 um reach, 342 sets; starting utilization 62.8%) and its
 test, the scan shift through 18,176 flops in 16 chains and its test, the
 XOR and its test.
+
+The sign-off's own verdict lines of these runs (``signoff run ... --only``,
+each with its own ``--out``), shortened:
+
+.. code-block:: text
+
+   rmdec_150, all but drc and record (first run)
+   PASS  equiv        6 of 6 items passed, 487 s
+   PASS  slack        39 of 39 items passed, 790 s
+   FAIL  power        3 of 4 items passed, 1604 s
+         fail period/clk: the workload test=workload runs clk at 8 ns, and the mode func signs it off at 6.666 ns
+   PASS  rtl          7 of 7 items passed, 1959 s
+   PASS  lvs          11 of 11 items passed, 2426 s
+   SIGNOFF FAIL rmdec_150 (not signed off): 25 passed; failed: power, ir, goals; ... not run: drc, record
+   rmdec_150, grade checks (workload at 6.666 ns)
+   PASS  slack        39 of 39 items passed, 408 s
+   PASS  power        4 of 4 items passed, 693 s
+   PASS  ir           2 of 2 items passed, 1241 s
+   SIGNOFF FAIL rmdec_150 (not signed off): 10 passed; failed: goals; not run: lock, design, ...
+   rmdec, grade checks
+   PASS  slack        39 of 39 items passed, 591 s
+   PASS  power        4 of 4 items passed, 722 s
+   SIGNOFF FAIL rmdec (not signed off): 10 passed; failed: goals; not run: lock, design, ...
+   rmdec_revb_150, all but drc and record
+   PASS  frozen       6 of 6 items passed, 1745 s
+   PASS  power        4 of 4 items passed, 1763 s
+   PASS  lvs          11 of 11 items passed, 2688 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PARTIAL rmdec_revb_150 (not signed off): 29 passed; not applicable: rebuilt, levels, faults; not run: drc, record
+   rmdec_revb, grade checks
+   PASS  power        4 of 4 items passed, 647 s
+   SIGNOFF FAIL rmdec_revb (not signed off): 10 passed; failed: goals; not run: lock, design, ...
+   rmdec and rmdec_revb, drc
+   PASS  drc          3 of 3 items passed, 2902 s
+   PASS  drc          3 of 3 items passed, 2474 s
+   rmdec_extra and rmdec_revb_extra on release 1.1.1's masks, drc
+   PASS  drc          3 of 3 items passed, 7027 s
+   PASS  drc          3 of 3 items passed, 7637 s
+
+Four of these verdicts are SIGNOFF FAIL, and none is SIGNOFF PASS, since no
+whole run was made. The first run of ``rmdec_150`` failed power and IR on the
+workload's period (fixed in a52d1d7, and both pass in the run after it). In
+every grade-check run the goals check errs because the run measured no bench
+cycles, die area or frozen-cell counts; each goal item passed in the run
+that measured it (cycles 2,749 at most 3,000 and die area 5,817,191 um2 in
+the first ``rmdec_150`` run, the cell counts and all seven goals in the
+``rmdec_revb_150`` run, power in each grade run). No single run of revision
+A passed its goals check as a whole, so that stands as not shown until a
+whole run.
 
 Revision A's views were rebuilt from it (``make views``, ``make
 views-readback``: the models read back within +0.005 / -0.190 ns of flat

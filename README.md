@@ -140,8 +140,11 @@ sign-off gave the same for each.
 The new base's figures come from the sign-off's checks run with `--only`
 (every check but the kit's extra rules and the record, the grade's own checks
 with each configuration), our own checks and reports, all on the layout that
-main builds (run 18). Setup is at the slow corner and hold at the fast
-corner.
+commit ad80ed6 builds (run 18; the later commits change documents and
+`tb/pending` only). Setup is at the slow corner and hold at the fast corner.
+No whole sign-off run was made on it, so no configuration has a SIGNOFF
+PASS: the runs' verdicts and why four of them read SIGNOFF FAIL are in run
+18's record.
 
 | Target | 125 MHz grade, A | 125 MHz grade, B | 150 MHz grade, A | 150 MHz grade, B | Source |
 |---|---|---|---|---|---|
@@ -188,16 +191,19 @@ base of run 18, whose figures stand in its own table above.
 
 Closed:
 
-- The 150 MHz grade on the new base (run 18): every sign-off check but the
-  record and the kit's extra rules passes on revision A at both grades
+- The 150 MHz grade on the new base (run 18, commit ad80ed6), not signed off
+  as a whole: every sign-off check but the record and the kit's extra rules
+  passes in the partial runs on revision A at both grades
   (+0.134 ns at 150 MHz, +0.791 ns at 125 MHz, hold +0.079 ns, 62.50 and
   52.27 mW, the DRC deck with density 0 markers, LVS clean), and so it does
   on revision B (29 checks at 150 MHz, the frozen base among them, and the
   DRC deck with density, 0 markers), with
-  +0.791 ns and 52.27 mW at 125 MHz. The goals are met across the runs: a
-  run that times one grade's checks alone reports its goals check as an
-  error for the figures (cycles, die area, frozen cells) that only the other
-  run measures, and those met their goals there.
+  +0.791 ns and 52.27 mW at 125 MHz. The goals check is the exception: a
+  run that times one grade's checks alone errs on the figures (cycles, die
+  area, frozen cells) that only the other run measures, so those runs read
+  SIGNOFF FAIL. Each goal item passed in the run that measured it, and
+  revision B's whole goals check passed at 150 MHz, but no run of revision A
+  passed its goals check as a whole.
 - Where 150 MHz failed on release 1.1, by class, with each class's fix and
   the SRAM clock lead of each group pin by pin from the models (the
   specification's section Timing grades, `scripts/sram_budget.py`).
