@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/settings/common.tcl",
     "sdc": [
-      "constraints/rmdec_func.sdc"
+      "constraints/rmdec_func_150.sdc"
     ]
   },
   "goal": {
