@@ -545,14 +545,20 @@ units-picture: $(BUILD)/final/final.def
 # runs to its end. One that fails counts as open where tb/pending lists it under its target's
 # name with underscores (timing_correlation), and one that passes must not be listed.
 SIGNOFF_FLAGS ?=
+# Configurations judged side by side (SIGNOFF_JOBS), and the cores that each run takes
+# (SIGNOFF_CORES; empty leaves the sign-off's own choice). Each run's output goes to
+# build/signoff_logs/NAME.log and is printed when the run ends.
+SIGNOFF_JOBS ?= 1
+SIGNOFF_CORES ?=
 OWN_CHECKS := xcheck xcheck-netlist test-xcheck-netlist revb-xcheck check-final scan-shift test-scan-shift \
               revb-scan-shift check-floorplan test-floorplan-check equivalence-final revb-equivalence xor test-xor \
               test-stage-mem-assert timing-correlation test-timing-correlation revb-timing-correlation
 signoff: final revb-rtl revb-synth revb-eco
-	status=0; \
-	for config in $(CONFIG) $(CONFIG_150) $(CONFIG_REVB) $(CONFIG_REVB_150); do \
-	  signoff run $$config $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	status=0; mkdir -p build/signoff_logs; \
+	printf '%s\n' $(CONFIG) $(CONFIG_150) $(CONFIG_REVB) $(CONFIG_REVB_150) | \
+	  xargs -P $(SIGNOFF_JOBS) -I '{}' bash -c 'log=build/signoff_logs/$$(basename {} .toml).log; \
+	    signoff run {} $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) > $$log 2>&1; rc=$$?; \
+	    cat $$log; echo "signoff run {}: exit $$rc"; exit $$rc' || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  key=$${check//-/_}; \
 	  listed=$$(grep -c "^$$key[[:space:]]" tb/pending || true); \
