@@ -688,7 +688,7 @@ revb-xcheck: $(REVB_BUILD)/layout/revb.def $(REVB_SRC)/patched
 # with its ECO database in place of the final stage's and its own output folders (BUILD stays
 # revision A's, whose stage rules must not be redirected).
 REVB_VIEWS_MAKE = $(MAKE) FINAL_DEF=$(REVB_BUILD)/layout/revb.def FINAL_DB=$(REVB_BUILD)/layout/revb.odb \
-  SPEF_DIR=$(REVB_BUILD)/views/spef REPORTS=$(REVB_BUILD)/reports VIEWS=$(REVB_BUILD)/views
+  SPEF_DIR=$(REVB_BUILD)/views/spef REPORTS=$(REVB_BUILD)/reports$(GRADE_TAG) VIEWS=$(REVB_BUILD)/views
 revb-reports: $(REVB_BUILD)/layout/revb.def
 	$(REVB_VIEWS_MAKE) timing-reports ir-reports
 revb-views: $(REVB_BUILD)/layout/revb.def
