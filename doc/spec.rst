@@ -545,29 +545,29 @@ corner, the same +0.134 ns overall as the sign-off):
 - SRAM read. The 512x64 read takes 6.80 ns of clock-to-output with the
   derate and 0.33 ns of capture flop setup, against a lead of 0.48 to
   0.66 ns. Fix: a larger clock lead by the tree on the stage banks only
-  (below), planned to give about +0.1 ns. The new base keeps +0.134 ns, and
+  (below), planned to give about +0.1 ns. Release 1.2 keeps +0.134 ns, and
   the read is its worst path.
 - Pruner to message store, pruner to re-encoder and the other 41 ends. Weak
   cells (x1) drive long wires at slews of 1.2 to 1.6 ns, and each such stage
   takes 1.0 to 1.3 ns. Fix: sizing and buffering of those drivers, by
   holding every net to 0.8 ns of slew in the layout's repairs, and repair at
-  the 150 MHz period. The new base keeps +0.460 ns to the message store and
+  the 150 MHz period. Release 1.2 keeps +0.460 ns to the message store and
   +0.600 ns to the re-encoder.
 - Lanes to stage banks. The ``write_sel`` fan-out to 64 data pins a bank,
   and a larger lead takes another 0.3 ns from it. Fix: repair at the
   150 MHz period, with duplication of the select register per bank as the
-  next step had that fallen short. The new base keeps +1.051 ns.
+  next step had that fallen short. Release 1.2 keeps +1.051 ns.
 - AHB in. ``hresetn`` reaches the core's copy of the fabric reset
   synchronizer through five buffers of the fabric reset tree (1.06 ns) after
   its 5.0 ns input delay and 0.58 ns of reference latency. Fix: placement and
   repair at the 150 MHz bound, which take the synchronizer's branch off the
-  tree. The new base keeps +0.765 ns.
+  tree. Release 1.2 keeps +0.765 ns.
 - SRAM enables need no fix: they keep +2.147 ns at 150 MHz under the lead.
 - Core reset in the shift mode. Not failing on release 1.1 (+1.019 ns), but
   a trial repaired on the functional mode alone missed it by 0.35 ns: with
   ``test_mode`` at 1, ``rst_n`` reaches every flop through the reset tree,
   which only the shift mode times. Fix: the repairs after the tree time the
-  shift mode too. The new base keeps +1.466 ns.
+  shift mode too. Release 1.2 keeps +1.466 ns.
 
 No class called for an RTL change. The survivor loop keeps +0.822 ns and the
 pruner its four cycles.
