@@ -52,6 +52,10 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
      150 MHz SDC, SRAM lead,      checks at   (150)
      gate-run scan chains, slew   both        +0.791
      cap, shift-mode repair       grades      (125)
+19   release 1.2: run 18's base   sign-off    +0.134   0.00   +0.079      0       0 (sign-off DRC: 0)    2.47
+     signed off at both grades    (four       (150)
+     (record, release bars)       configs)    +0.791
+                                              (125)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
@@ -72,4 +76,6 @@ fill; the sign-off's extraction leaves the fill out, so its slack figures are
 run 15's, and its DRC count covers the density rules too. Run 18's row is the new
 base on main, judged by every sign-off check but the record and the kit's
 extra rules (the grade's own checks at both grades); its trial layouts 18a
-to 18d are in its record.
+to 18d are in its record. Run 19
+is the release run of release 1.2 on run 18's layout, four configurations
+(both revisions at both grades) with the release bars.
