@@ -6,12 +6,12 @@ recursive Plotkin splitting with 64 split/merge lanes, three 32-point
 Hadamard-transform leaf engines and a 16-to-8 pruner, and runs at 125 MHz on
 its core clock with an AHB-Lite register block on a 100 MHz fabric clock.
 It is one flat block of about 121,000 synthesized cells and twelve SRAMs.
-From the new base on main (run 18) one layout also serves a 150 MHz grade;
-that base is not a release yet (see Status).
+Since release 1.2 one layout per revision is signed off at two grades, 125 MHz
+and 150 MHz on the core clock.
 
 ![Routed layout of rmdec](doc/images/rmdec_layout.png)
 
-The picture is the routed layout of the new base's revision A on main (run
+The picture is the routed layout of release 1.2's revision A (built in run
 18; revision B differs from it only in metal and has no picture of its own),
 with its Metal4 (upright) and Metal5 wires, drawn by `make picture`, which
 leaves out the fill. The eight stage banks ring the lanes,
@@ -45,9 +45,13 @@ sites by 516 rows.
 | 1.0.1 | 7beebfd | the kit's extra DRC rules on both revisions, the hand-off SPEF from the open extractor, clock slew at every clock pin, the reset check by register name | `runs/r13-release-1.0.1.rst` |
 | 1.1 | c1f0ee0 | the power recovery: per-bank stage SRAM enables and 15 clock gates, 51.72 mW against at most 56.3 mW | `runs/r15-release-1.1.rst` |
 | 1.1.1 | 130ba21 | release 1.1's cells, filled and held to the kit's density rules, with the release bars | `runs/r17-release-1.1.1.rst` |
+| 1.2 | eca321c | a new base for a 150 MHz grade beside the 125 MHz one, one layout per revision signed off at both: the SRAM clock lead planned in the tree stage, scan stitched in clock-gate runs (hold buffers 4,214 to 2,616), a 0.8 ns slew cap, shift mode in the repairs | `runs/r18-150mhz-grade.rst`, `runs/r19-release-1.2.rst` |
 
 Each release builds from its commit. The commits after a release commit add
-records and documents only.
+records and documents only, with one exception after release 1.2: 6333611
+gives revision B's 150 MHz timing reports a folder of their own in the
+Makefile, which no layout stage and no sign-off check reads, and `tb/pending`
+lists the extra-rule runs that release 1.2 has not had.
 
 Release 1.1.1 keeps release 1.1's cells and routing and adds a fill stage
 after the last routing of each revision. Metal fill on Metal1 to TopMetal2
@@ -77,14 +81,14 @@ at this size, ran on release 1.1.1's masks in run 18: revision A in 1 h 57 min
 with 0 markers (862 rules and density), revision B in 2 h 07 min with 0
 markers.
 
-## The new base on main
+## Release 1.2
 
-Main holds a new base for both revisions (run 18), built for a second grade
-of the block at 150 MHz (`clk` at 6.666 ns, the port budgets at the same
-share of the period, `signoff/rmdec_150.toml` and
-`signoff/rmdec_revb_150.toml` on the locked 150 MHz limits). One layout
-serves both grades. It is not a release yet: the kit's extra rules, the
-record and the release run have not run on it (Status).
+Release 1.2 is the new base of run 18, built for a second grade of the block
+at 150 MHz (`clk` at 6.666 ns, the port budgets at the same share of the
+period, `signoff/rmdec_150.toml` and `signoff/rmdec_revb_150.toml` on the
+locked 150 MHz limits) and signed off in run 19. One layout per revision
+serves both grades: each revision is judged on the 125 MHz limits and on the
+150 MHz limits, four configurations on the same layout files.
 
 - Synthesis and layout build on the 150 MHz grade's SDC. The sign-off counts
   120,949 synthesized cells (119,524 for release 1.1).
@@ -94,7 +98,8 @@ record and the release run have not run on it (Status).
   `scripts/sram_budget.py`); the 256x32 memories need none.
 - The scan chains are stitched in clock-gate runs, which takes the scan hops
   under the hold margin from 2,146 to 74 and their hold buffers from 2,534 to
-  90 (run 18; release 1.1 had 4,214 hold buffers in all).
+  90 (run 18; release 1.1 had 4,214 hold buffers in all, release 1.2 has
+  2,616).
 - Repairs hold every net to 0.8 ns of slew, and the tree and routing repairs
   time the shift mode beside the functional one.
 - Release 1.1's layout missed 150 MHz by 0.281 ns at 419 endpoints (SRAM
@@ -103,9 +108,15 @@ record and the release run have not run on it (Status).
   and its fix. No class needed an RTL change, so the RTL, the model and the
   bench are release 1.1's.
 
-Four trial layouts led to this flow; their figures are in run 18's record.
-The trials built with 4 threads and the base with 8 give the same final DEF,
-byte for byte.
+From a clean clone of main, built at b8b6be4 and fast-forwarded to eca321c
+(whose changes touch no input of a stage), `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS under the release bars on all four
+configurations (revision A 30 checks passed at each grade, revision B
+31 at each grade, the frozen base held), the record compared and the density rules included, and then ran
+every own check to its end, each passing, with exit 0 (run 19). The final DEFs
+equal run 18's working build byte for byte. A CI dry run of 6333611 passed in
+45 minutes. The kit's extra rules, which the release bars leave out at this
+size, have not run on release 1.2's masks (Status).
 
 ## Targets and results
 
@@ -135,31 +146,33 @@ sign-off gave the same for each.
 | Equivalence | exact | two proofs EQUIVALENT | two proofs EQUIVALENT | two proofs EQUIVALENT | two proofs EQUIVALENT | `make equivalence`, `make revb-equivalence` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (`--record`, 29 passed) | SIGNOFF PASS (`--record`, 30 passed) | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed) | runs 15 and 17 |
 
-### The new base on main (run 18)
+### Release 1.2 (runs 18 and 19)
 
-The new base's figures come from the sign-off's checks run with `--only`
-(every check but the kit's extra rules and the record, the grade's own checks
-with each configuration), our own checks and reports, all on the layout that
-commit ad80ed6 builds (run 18; the later commits change documents and
-`tb/pending` only). Setup is at the slow corner and hold at the fast corner.
-No whole sign-off run was made on it, so no configuration has a SIGNOFF
-PASS: the runs' verdicts and why four of them read SIGNOFF FAIL are in run
-18's record.
+The figures come from the release run of run 19 (`make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of eca321c, the layout that run 18
+built), unless another run is named. Setup is at the slow corner and hold at
+the fast corner, with the sign-off's extraction.
 
 | Target | 125 MHz grade, A | 125 MHz grade, B | 150 MHz grade, A | 150 MHz grade, B | Source |
 |---|---|---|---|---|---|
-| Core clock, setup | +0.791 ns of 8.0 ns | +0.791 ns | +0.134 ns of 6.666 ns (the 512x64 read) | +0.134 ns | sign-off slack check |
+| Core clock, setup | +0.791 ns of 8.0 ns (LLR capture) | +0.791 ns | +0.134 ns of 6.666 ns (the 512x64 read) | +0.134 ns | sign-off slack check |
 | Hold | +0.079 ns | +0.079 ns | +0.079 ns | +0.079 ns | sign-off slack check |
-| Shift mode, setup | +1.466 ns (`rst_n` under `test_mode`, 6.666 ns bound) | the same layout | +1.466 ns | the same layout | sign-off slack check |
-| RM(3,10) codeword | 2,749 cycles | 2,749 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check (the RTL is release 1.1's) |
+| Shift mode, setup | +1.461 ns (recovery from `rst_n` under `test_mode`, 6.666 ns bound) | the same | +1.461 ns | the same | sign-off slack check |
+| RM(3,10) codeword | 2,749 cycles (at most 3,000) | 2,749 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check (the RTL is release 1.1's) |
 | Power, bench workload | 52.27 mW at 125 MHz (at most 56.3 mW; release 1.1: 51.72) | 52.27 mW | 62.50 mW at 150 MHz (at most 67.5 mW) | 62.49 mW | sign-off power check and goals |
-| Size | 120,949 synthesized cells; cell area 2,468,834 um2 (release 1.1: 2,415,790) | 120,796 synthesized cells (its own synthesis); 77 spares rewired, no cell added, removed, moved or resized | the same | the same | sign-off size and placement checks |
-| Static IR drop | 0.06% (0.71 mV) | 0.06% (0.73 mV) | 0.06% (0.77 mV) | 0.06% (0.77 mV) | sign-off IR check |
+| Size | 120,949 synthesized cells; cell area 2,468,834 um2 (release 1.1: 2,415,790) | 120,796 synthesized cells (its own synthesis); 77 spares rewired, no cell added, removed, moved or resized | the same | the same | sign-off size, placement and frozen checks |
+| Outline | core 2928.0 x 1950.5 um, die 5,817,191 um2 | the same | the same | the same | sign-off placement check and goals |
+| Static IR drop | 0.06% (VSS 0.713 mV, VDD 0.641 mV) | 0.06% (VSS 0.732 mV, VDD 0.641 mV) | 0.06% (VDD 0.769 mV, VSS 0.715 mV) | 0.06% (VDD 0.769 mV, VSS 0.735 mV) | sign-off IR check |
+| Signal layers | Metal1 to Metal5, 0 router violations, 0 antenna violations | the same, 179 nets rerouted by the ECO; paths through the 77 spares keep +1.072 ns setup at 150 MHz and +0.165 ns hold or more | the same files | the same files | sign-off routing and antenna checks; ECO stage log and report |
 | Spares | 2.62% of the cell area, 96.8 um reach (342 sets) | 77 used, 3,457 left | the same | the same | floorplan check; `make spares-report` |
-| Hold buffers | 2,616 (release 1.1: 4,214) | the same | the same | the same | layout logs |
-| DRC with density, LVS | 0 markers (590 rules and density, 48 min); LVS clean | 0 markers (590 rules and density, 41 min); LVS clean | the same files | the same files | sign-off drc and lvs checks |
-| DRC, the kit's extra rules | not run | not run | the same files | the same files | - |
+| Hold buffers | 2,616 (release 1.1: 4,214) | the same | the same | the same | layout logs (run 18) |
+| Clock slew at flops, typical | 71.3 ps (150 ps) | 71.3 ps | 71.3 ps | 71.3 ps | sign-off clocks check |
+| Density | Metal2 35.85% the closest to its limit (at least 35%) | Metal2 35.84% | the same files | the same files | sign-off DRC check with `density`; `scripts/density_report.py` |
+| DRC with density, LVS | 0 markers (590 rules and density, 55 min); LVS clean | 0 markers (590 rules and density, 67 min); LVS clean | 0 markers (590 rules and density, 63 min); LVS clean | 0 markers (590 rules and density, 63 min); LVS clean | sign-off drc and lvs checks |
+| DRC, the kit's extra rules | not run on release 1.2 (open) | not run (open) | the same files | the same files | - |
 | Base layers | - | XOR empty | - | XOR empty | `make xor` |
+| Equivalence | two proofs EQUIVALENT | two proofs EQUIVALENT | the same netlists | the same netlists | `make equivalence-final`, `make revb-equivalence` |
+| Sign-off | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | run 19 |
 
 ## Revision B
 
@@ -176,9 +189,9 @@ with revision A's on every base layer, and `make spares-report` lists the
 spares used and left (`scripts/spares_revb.txt`, generated). Run 11's ECO had
 three faults (TIE never cleared, two reset leaves at fanout 9, two ports
 without a buffer); their causes and fixes are in run 12's record. On release
-1.1's base the same lists map onto 77 of its spares (run 15), and on the new
-base of main onto 77 of its spares (run 18). The spare flop that holds the
-tie flag is `spare_183_9` on the new base (`spare_124_9` in release 1.1),
+1.1's base the same lists map onto 77 of its spares (run 15), and on release
+1.2's base onto 77 of its spares (run 18). The spare flop that holds the
+tie flag is `spare_183_9` in release 1.2 (`spare_124_9` in release 1.1),
 and the revision B configurations name it in the crossing that qualifies
 the flag. Since release 1.1.1 the ECO
 stage takes out revision A's metal fill before it reroutes, fills its own
@@ -186,73 +199,76 @@ metal afterwards and copies revision A's Activ fill unchanged.
 
 ## Status
 
-Release 1.1.1 (commit 130ba21) is the latest release. Main holds the new
-base of run 18, whose figures stand in its own table above.
+Release 1.2 (commit eca321c) is the latest release. Its figures stand in the
+table above; releases 1.1.1 (130ba21) and 1.1 (c1f0ee0) still build from
+their commits (run 19: release 1.1.1's final DEFs equal its release run's
+byte for byte, and release 1.1's cells, nets and supply nets equal release
+1.1.1's before its fill).
 
 Closed:
 
-- The 150 MHz grade on the new base (run 18, commit ad80ed6), not signed off
-  as a whole: every sign-off check but the record and the kit's extra rules
-  passes in the partial runs on revision A at both grades
-  (+0.134 ns at 150 MHz, +0.791 ns at 125 MHz, hold +0.079 ns, 62.50 and
-  52.27 mW, the DRC deck with density 0 markers, LVS clean), and so it does
-  on revision B (29 checks at 150 MHz, the frozen base among them, and the
-  DRC deck with density, 0 markers), with
-  +0.791 ns and 52.27 mW at 125 MHz. The goals check is the exception: a
-  run that times one grade's checks alone errs on the figures (cycles, die
-  area, frozen cells) that only the other run measures, so those runs read
-  SIGNOFF FAIL. Each goal item passed in the run that measured it, and
-  revision B's whole goals check passed at 150 MHz, but no run of revision A
-  passed its goals check as a whole.
-- Where 150 MHz failed on release 1.1, by class, with each class's fix and
-  the SRAM clock lead of each group pin by pin from the models (the
-  specification's section Timing grades, `scripts/sram_budget.py`).
+- Release 1.2 (runs 18 and 19): SIGNOFF PASS under the release bars on
+  both revisions at both grades from a clean clone, the record compared and
+  the density rules included (+0.791 ns at 125 MHz, +0.134 ns at 150 MHz,
+  hold +0.079 ns, 52.27 and 62.50 mW), every own check passing; revision
+  B's views and reports, the integration notes and the timer correlation on
+  the new base.
+- The 150 MHz grade: where release 1.1 failed by class, with each class's
+  fix and the SRAM clock lead of each group pin by pin from the models (the
+  specification's section Timing grades, `scripts/sram_budget.py`); met on
+  the fourth trial of run 18 with +0.134 ns at the slow corner.
 - The cause of release 1.1's hold buffers: a scan order that ignored clock
   gates, on a tree that hangs 15 gates high. Stitching by clock-gate runs
   took the scan hops under the margin from 2,146 to 36 on release 1.1's
   netlist and from 4,214 hold buffers to 1,604 (run 18).
+- Revision B on release 1.2: 77 spares, XOR empty, both equivalence proofs,
+  its views and reports at both grades (run 19).
 - The kit's extra DRC rules on release 1.1.1's masks: revision A 0 markers
   in 1 h 57 min, revision B 0 markers in 2 h 07 min (run 18).
-- Release 1.1.1 (run 17): both revisions filled, held to the kit's density
-  rules and signed off, with SIGNOFF PASS under the release bars on both
-  configurations and every own check passing.
-- The timer correlation (run 16), the prune and pass start check, release
-  1.1's power goal (run 15), the specification, interface, review table,
-  model, RTL and testbench, and our own checks, each seen to fail on a bad
-  input in its test (the four-state reset checks, the routed-layout check,
-  the scan shift, the floorplan check, the equivalence proofs, the
-  base-layer XOR, the timer correlation and the stage memory check).
+- Release 1.1.1 (run 17), the timer correlation (run 16), the prune and pass
+  start check, release 1.1's power goal (run 15), the specification,
+  interface, review table, model, RTL and testbench, and our own checks, each
+  seen to fail on a bad input in its test (the four-state reset checks, the
+  routed-layout check, the scan shift, the floorplan check, the equivalence
+  proofs, the base-layer XOR, the timer correlation and the stage memory
+  check).
 
 Open, or not checked:
 
-- Release 1.2 is not made. On the new base the kit's extra rules, the
-  record, a whole sign-off run of any configuration and the release run have
-  not run, and `make signoff` from a clean clone of main has not run; the
-  figures in `runs/signoff.csv` are still release 1.1.1's, so the record
-  check of the 125 MHz configurations would fail on the new base until a
-  whole run writes them again (the 150 MHz configurations have none yet).
-  Revision A's hand-off views were rebuilt from the new base (`make views`:
-  LEF, netlists, Liberty at three corners with the read-back passing, and
-  the SDC of each grade and mode), with the timing reports and clock-tree
-  tables of both grades and the IR report; revision B's views and reports
-  and the timer correlation were not.
-- The new base has 2,616 hold buffers. The scan hops take 90 of them; most
+- The kit's extra DRC rules on release 1.2's masks have not run to their
+  end. Each takes about two hours and 20 GB (run 18), and in run 19 they
+  could not run beside the release run: two attempts on revision A beside it
+  were stopped by our memory guard, after about 45 and 8 minutes, when 3 and
+  4 GB were left. Release 1.1.1's masks passed them (run 18); release 1.2's masks
+  are new, so the item stays open.
+- Release 1.2 has 2,616 hold buffers. The scan hops take 90 of them; most
   of the rest hold paths between flops behind different clock gates, whose
   clocks the SRAM lead slows where four stage banks hang on upper tree nets
-  with 790 to 1,154 um of wire to the SRAM pin. Driving those SRAM clocks
-  through a buffer at the top of the wire is the next step, not tried.
+  with 790 to 1,154 um of wire to the SRAM pin. A trial in run 19 drove
+  those SRAM clocks through a buffer at the top of the wire: the tree stage's
+  hold buffers fell from 2,218 to 1,409, but the banks lost 0.17 to 0.39 ns of
+  their lead and setup at 150 MHz missed by 0.19 ns there; the lead rounds
+  after the buffers are the next step, not tried. The
+  same long wires give the SRAM clock pins the highest clock slew of the
+  network (246.9 ps at S1 at the slow corner, within the models' limits).
 - The fill's power is not measured and the sign-off's extraction does not
-  read the fill (run 17).
+  read the fill (run 17); the fill's own effect on timing was measured on
+  release 1.1.1 only.
+- Our timing reports read the worst LLR capture path 12 ps better than the
+  sign-off at 125 MHz, where the timer correlation, set up as the sign-off
+  is, agrees within 0.6 ps; the cause in the report script was not analysed.
 - The stage memory check runs in our own simulations only, since the
   sign-off refuses a bench that reaches inside the design.
 - Surviving mutants that no port can show (14 and 107), and the power-only
   ones that the unit benches kill (12 and 105), as before.
 - The sign-off's rtl check is not a full proof; our timer's reference-pin
-  output pessimism; the sign-off's older cell models; the known weaknesses
-  of our own checks; the unused power levers of run 14 (all as in run 17's
+  output pessimism (86 ps on hold at `msg_data[1]`, 149 ps on setup at
+  `llr_ready`); the sign-off's older cell models; the known weaknesses of
+  our own checks; the unused power levers of run 14 (all as in run 17's
   record).
-- `tb/pending` is the open list, and it is empty: both extra-rule runs on
-  release 1.1.1's masks passed, and nothing that ran on the new base failed.
+- `tb/pending` is the open list. It holds the two extra-rule runs on
+  release 1.2's masks (`rmdec_extra:drc`, `rmdec_revb_extra:drc`); every
+  check that ran on release 1.2 passed.
 
 ## Use
 
@@ -284,7 +300,11 @@ runs each step.
   `signoff/rmdec_150.toml` and `signoff/rmdec_revb_150.toml` for the 150 MHz
   grade, all on the same layout files), then every own check of both
   revisions to its end (`SIGNOFF_FLAGS=--record` or `--release` are passed on
-  to every run). A failing own check counts as open only where `tb/pending`
+  to every run). `SIGNOFF_JOBS` runs that many configurations side by side
+  (default 1) and `SIGNOFF_CORES` gives each run its cores; each run's output
+  is in `build/signoff_logs`. One whole run took 56 to 68 minutes and, at its
+  peak, about 35 GB of this machine's 47 GB (run 19, read from the free
+  memory), so side by side runs need a larger machine. A failing own check counts as open only where `tb/pending`
   lists it under its target's name with underscores. The configurations
   `signoff/rmdec_extra.toml` and `signoff/rmdec_revb_extra.toml` add the
   kit's extra DRC rules, run with `--only drc` on their own.
