@@ -127,6 +127,8 @@ Bits     Field  Function
 
 A write is ignored while RUN or BUSY is 1. The core takes CODE at the rise of
 RUN; a change of code needs a stop (RUN = 0), BUSY to fall, the write, and RUN = 1.
+A fabric reset returns CODE to its reset value, but the core keeps the code that
+was selected when RUN rose.
 
 STATUS
 
@@ -175,8 +177,9 @@ Resets
      - 8 ``clk`` and 4 ``hclk`` cycles
    * - ``hresetn``
      - Registers, RUN and ``irq`` clear. The core finishes the frame in
-       progress as after a stop and sends its message. A codeword that
-       completes after the fabric has settled raises DONE and counts as usual.
+       progress as after a stop and sends its message, in the code that was
+       selected when RUN rose. A codeword that completes after the fabric has
+       settled raises DONE and counts as usual.
      - 8 ``hclk`` and 4 ``clk`` cycles
 
 - No port accepts a transfer while the logic behind it is in reset: ``llr_ready``
@@ -203,6 +206,10 @@ Write then read of one register          the read returns the new value
 Core reset during a message              the message ends without ``msg_last``
 Core reset in any cycle of the RUN       the core rereads RUN after the reset; CTRL keeps
 crossing                                 RUN, and decoding starts with a new frame
+Fabric reset in any cycle of the RUN     the core decodes no frame of that run, or frames
+crossing, after a write of RUN = 1 or    of the code that was selected when RUN rose, and
+after a core reset with RUN at 1         finishes as after a stop; CTRL and CODE read
+                                         their reset values
 Both resets together                     as each alone; no done event
 Prune and pass start in one cycle in     the pointer table takes the prune and the pass
 the stage memory                         start loads nothing, so no level of the pass is

@@ -438,9 +438,10 @@ grade's and in the shift mode that both grades share.
 ================================  =================================================
 Crossing                          Scheme
 ================================  =================================================
-RUN, fabric to core               2-flop synchronizer
-CODE, fabric to core              qualified by RUN: written only while RUN and
-                                  BUSY are 0
+RUN, fabric to core               2-flop synchronizer, sent one ``hclk`` cycle
+                                  after the RUN register
+CODE, fabric to core              qualified by RUN: a copy that no reset clears,
+                                  loaded at the edge at which RUN rises
 Codeword done, core to fabric     toggle through a 2-flop synchronizer; the status
                                   word (metric of slot 0) is held from the toggle
                                   until the next one
@@ -454,7 +455,25 @@ Fabric reset to core              reset synchronizer of ``hresetn``
   resets the register block directly. The core's copy of ``hresetn`` and the
   fabric's copy of ``rst_n`` go through synchronizers.
 - RUN is a level that the core follows. The core takes CODE when it sees RUN
-  rise, in the ingest; every frame carries its code to the sequencer.
+  rise, in the ingest, and again when a core reset ends with RUN at 1; every
+  frame carries its code to the sequencer.
+- The core reads a copy of CODE in the register block (``code_r_run_q``,
+  ``code_m_run_q``), which is loaded at the ``hclk`` edge at which RUN rises and
+  is cleared by no reset. RUN goes to the core from ``run_send_q``, one cycle
+  after the RUN register, so the copy has settled before the core can see the
+  rise, and the core takes it two ``clk`` edges or more after that. The copy
+  changes again only at the next rise, which needs RUN at 0 for 15 ``hclk``
+  cycles and the core's BUSY back at 0. A fabric reset therefore leaves the
+  core the code that was selected when RUN rose, however it meets a start or a
+  core reset: the core decodes no frame of that run, or frames of that code.
+- The copy's load is decided from two registers that no reset clears either
+  (``start_write_q``, the data phase of a CTRL write, and ``start_ready_q``, RUN,
+  its hold and CODE allowing a start). A fabric reset reaches the load only
+  through the fabric's copy of BUSY, which it sets, so it can stop a load but
+  never make one. A reset that meets the very edge at which RUN rises can leave
+  the copy torn, but it also holds ``run_send_q`` at 0 over the next edge, since
+  it lasts 8 ``hclk`` cycles or more, so that run never reaches the core and the
+  next rise loads the copy again.
 - While RUN is 0, ``llr_ready`` is 0. When RUN falls, the ingest finishes the
   frame in progress. A beat taken after that frame's last beat (``llr_ready``
   can stay 1 for one cycle) stays in the skid buffer as beat 0 of the next run,
@@ -468,8 +487,8 @@ Fabric reset to core              reset synchronizer of ``hresetn``
   CORE_RESET bit. After the reset the core waits for RUN and starts at beat 0,
   so the LLR source and the message consumer restart at a frame boundary. A
   message cut by the reset ends without ``msg_last``.
-- A fabric reset clears the registers and RUN. The core finishes the frame in
-  progress as after a stop.
+- A fabric reset clears the registers and RUN, but not the core's copy of
+  CODE. The core finishes the frame in progress as after a stop.
 - After either reset the fabric loads its copy of the done toggle from the
   synchronized toggle, without raising an event, until the core is out of reset
   and the synchronizer has settled (4 ``hclk`` cycles after both resets are

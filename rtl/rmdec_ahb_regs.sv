@@ -16,8 +16,8 @@ module rmdec_ahb_regs (
   output logic [31:0] hrdata,
   output logic        irq,
 
-  output logic        run,
-  output logic [1:0]  code_r,
+  output logic        run,            // RUN for the core, one cycle after the register
+  output logic [1:0]  code_r,         // CODE as it was when RUN last rose
   output logic [3:0]  code_m,
   input  logic        core_busy,      // core BUSY after its synchronizer
   input  logic        core_in_reset,  // rst_n seen low
@@ -98,7 +98,8 @@ module rmdec_ahb_regs (
   logic [16:0] metric_next;
 
   // RUN and a short hold after it falls count as busy. A run too short for the
-  // core's BUSY to cross back would otherwise let CODE change under its capture.
+  // core's BUSY to cross back would otherwise let a new rise of RUN load the
+  // core's copy of CODE while the core may still take the old one.
   assign busy = core_busy || run_q || (stop_hold_q != 4'd0);
   assign code_supported = (code_m_q >= 4'd6) && (code_m_q <= 4'd10);
   assign error_event = write_ctrl && hwdata[0] && !busy && !code_supported;
@@ -159,6 +160,51 @@ module rmdec_ahb_regs (
     end
   end
 
+  // CODE FOR THE CORE
+  // The core takes CODE at the rise of its synchronized RUN, and again when a core
+  // reset ends with RUN at 1. It reads code_r_run_q and code_m_run_q, a copy of CODE
+  // loaded at the edge at which run_q rises and cleared by no reset, so that a
+  // fabric reset leaves the code that was selected when RUN rose. RUN goes to the
+  // core from run_send_q, one cycle after run_q, so that the copy is loaded and
+  // settled before the core can see RUN rise. A fabric reset that meets the edge at
+  // which RUN rises holds run_send_q at 0 over the next edge, since it lasts at
+  // least 8 cycles, so a copy torn by that reset is never sent.
+  //
+  // The load is decided from start_write_q and start_ready_q, which hold the write
+  // decode and the start condition of this cycle as plain registers that no reset
+  // clears. A fabric reset reaches the load only through core_busy, which it sets,
+  // so it can end a load but never make one. Outside a fabric reset and the two
+  // cycles after it, in which core_busy is 1, code_load equals the rise of run_q.
+  logic       start_write_q;             // a write to CTRL is in its data phase
+  logic       start_ready_q;             // RUN, the hold after it and CODE allow a start
+  logic       code_load;
+  logic       run_send_q;
+  logic [1:0] code_r_run_q;
+  logic [3:0] code_m_run_q;
+
+  always_ff @(posedge hclk) begin
+    start_write_q <= access && hwrite && (addr_reg == REG_CTRL);
+    start_ready_q <= !run_next && !run_q && (stop_hold_q <= 4'd1)
+                     && (code_m_next >= 4'd6) && (code_m_next <= 4'd10);
+  end
+
+  assign code_load = start_write_q && hwdata[0] && start_ready_q && !core_busy;
+
+  always_ff @(posedge hclk) begin
+    if (code_load) begin
+      code_r_run_q <= code_r_q;
+      code_m_run_q <= code_m_q;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      run_send_q <= 1'b0;
+    end else begin
+      run_send_q <= run_q;
+    end
+  end
+
   // READ DATA
   // A read whose address phase is the data phase of a write to the same register
   // returns the value that the write leaves, events of that cycle included.
@@ -204,9 +250,9 @@ module rmdec_ahb_regs (
   assign hresp = 1'b0;
   assign irq = irq_q;
 
-  assign run = run_q;
-  assign code_r = code_r_q;
-  assign code_m = code_m_q;
+  assign run = run_send_q;
+  assign code_r = code_r_run_q;
+  assign code_m = code_m_run_q;
 
   // UNUSED
   // Every access is taken as a word access, and bursts need nothing special.

@@ -33,8 +33,9 @@ module rmdec_cdc (
   );
 
   // CODE TO THE CORE
-  // CODE only changes while RUN and BUSY are 0, and the core samples it at the
-  // rise of its synchronized RUN, so it needs no synchronizer.
+  // The register block's copy of CODE changes only at a rise of RUN, one hclk
+  // cycle before RUN is sent, and the core takes it at the rise of its
+  // synchronized RUN, so it needs no synchronizer.
   assign code_r_core = code_r;
   assign code_m_core = code_m;
 

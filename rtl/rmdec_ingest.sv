@@ -102,8 +102,8 @@ module rmdec_ingest (
     end
   end
 
-  // A fabric reset that meets the capture can leave a torn m, so m is forced
-  // into the supported range to keep the frame length bounded.
+  // m is forced into the supported range, so that no captured value, such as one
+  // that the scan chains leave, gives a frame length outside it.
   always_comb begin
     if (code_m_q < 4'd6) begin
       code_m_legal = 4'd6;

@@ -41,6 +41,12 @@ UNUSED = "unused, reaches no output and no other register"
 SRAM_DATA = "SRAM read data register"
 GATED = "datapath register on a gated clock, loaded before use"
 PIPELINE = "datapath pipeline register"
+# Registers that no reset may change, so that a fabric reset leaves the code of a start that is
+# still crossing to the core.
+CODE_COPY = "copy of CODE for the core, loaded when RUN rises; a reset must not change it"
+START_DECODE = "start decode of the copy of CODE, loaded every hclk cycle; a reset must not change it"
+HELD = {"u_ahb_regs.code_r_run_q": CODE_COPY, "u_ahb_regs.code_m_run_q": CODE_COPY,
+        "u_ahb_regs.start_write_q": START_DECODE, "u_ahb_regs.start_ready_q": START_DECODE}
 NETLIST_FLOP = re.compile(r"^\s*(sg13g2_\w*df\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 FLOP_SUFFIX = re.compile(r"^_(?P<kind>S?DFFE?)_(?P<clock>[PN])(?P<reset>[PN]?)(?P<value>[01]?)[PN]?_$")
 
@@ -295,9 +301,11 @@ def find_registers(design, shapes, reset_ports):
     return found, problems
 
 
-# The D pins of an SRAM data register come straight from a macro. Any other register without
-# reset is named for its clock.
+# The D pins of an SRAM data register come straight from a macro. The held registers of CODE
+# have their own reason, and any other register without reset is named for its clock.
 def no_reset_reason(design, register):
+    if register.name in HELD:
+        return HELD[register.name]
     macro = True
     for cell_name, position, _, _, _ in register.flops.values():
         bit = design.cells[cell_name]["connections"]["D"][position]

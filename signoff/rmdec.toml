@@ -72,14 +72,14 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.run_q*"]
+from = ["u_ahb_regs.run_send_q*"]
 to = ["u_cdc.u_run_sync.*"]
-reason = "RUN is a level that the core follows through a 2-flop synchronizer"
+reason = "RUN is a level that the core follows through a 2-flop synchronizer; the register block sends it one hclk cycle after the RUN register, once the core's copy of CODE is loaded"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.code_r_q*", "u_ahb_regs.code_m_q*"]
-reason = "CODE is written only while RUN and BUSY are 0, and the core takes it at the rise of its synchronized RUN"
+from = ["u_ahb_regs.code_r_run_q*", "u_ahb_regs.code_m_run_q*"]
+reason = "the core's copy of CODE is loaded only at the hclk edge at which RUN rises, one cycle before RUN is sent, and is cleared by no reset; the core takes it at the rise of its synchronized RUN, two clk edges or more after RUN is sent, and RUN rises again only after RUN has been 0 for 15 hclk cycles and the core's BUSY has crossed back at 0"
 
 [[crossing]]
 scheme = "synchroniser"
