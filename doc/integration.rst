@@ -110,7 +110,8 @@ Test
 
 In scan test, ``test_mode`` is 1 throughout and ``scan_en`` selects shift.
 There are 16 chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on
-``clk`` and chain 15 on ``hclk``. Both clocks shift at 40 ns.
+``clk`` and chain 15 on ``hclk``. Both clocks shift at 40 ns. While the chains
+shift, ``rst_n`` and ``hresetn`` are held at 1.
 
 Views
 -----

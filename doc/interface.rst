@@ -54,12 +54,16 @@ complement (positive means bit 0 is more likely; -128 is taken as -127). There
 is no frame marker: frames follow each other back to back, and the first beat
 after RUN rises is beat 0 of a frame.
 
-- ``llr_ready`` is 0 while the core is in reset, while RUN is 0 (see below), and
-  when the skid buffer has fewer than 2 free entries. It comes from a flop.
+- ``llr_ready`` is 0 while the core is in reset and while RUN is 0 (see below).
+  It is 0 in a cycle when fewer than 2 skid entries are free after the edge
+  that begins it, a beat taken at that edge not yet counted. It comes from a
+  flop.
 - When RUN falls in the middle of a frame, the block takes the rest of that
   frame and then lowers ``llr_ready``. Because ready is registered, a beat can
   be taken in the cycle after the frame's last beat. That beat is kept as beat
   0 of the next run; it starts no frame and does not hold BUSY.
+- After RUN falls mid-frame the source must deliver the rest of that frame.
+  Until it does BUSY stays 1, and only ``rst_n`` drops the partial frame.
 - With both frame buffers full, the skid buffer fills and ``llr_ready`` falls
   until a buffer is released.
 
@@ -85,13 +89,17 @@ r=3   42    64    93    130   176
 Messages leave in the order of their frames. A core reset ends a message in
 progress without ``msg_last``.
 
+An RM(3,10) codeword takes at most 3,000 ``clk`` cycles at three leaf engines
+and 5,000 at one, from the edge that takes its last beat to its first message
+word with ``msg_ready`` at 1, and between messages at full rate.
+
 Registers
 ---------
 
 Registers are 32 bits wide, at word addresses. Every access is taken as a 32-bit
-access whatever ``hsize`` says. Reads of unused bits and of unused addresses
-return 0; writes to them are ignored. Every transfer completes with no wait
-state and an OKAY response.
+access whatever ``hsize`` says, and ``haddr[1:0]`` are ignored. Reads of unused
+bits and of unused addresses return 0; writes to them are ignored. Every
+transfer completes with no wait state and an OKAY response.
 
 =======  ==========  ====  =========================================================
 Offset   Name        Type  Reset
@@ -108,9 +116,9 @@ CTRL
 =====  ==============  ===========================================================
 Bit    Field           Function
 =====  ==============  ===========================================================
-0      RUN             1 starts decoding. A write of 1 is ignored while BUSY is 1.
-                       A write of 1 with an unsupported CODE sets ERROR and leaves
-                       RUN at 0.
+0      RUN             1 starts decoding. A write of 1 is ignored while BUSY is 1
+                       (the enables are written). A write of 1 with an unsupported
+                       CODE sets ERROR and leaves RUN at 0.
 1      DONE_IE         DONE drives ``irq``
 2      ERROR_IE        ERROR drives ``irq``
 3      CORE_RESET_IE   CORE_RESET drives ``irq``
@@ -139,7 +147,9 @@ Bit   Field        Type  Function
                          RUN is 0 and every accepted frame's message has been sent)
 1     DONE         W1C   a codeword has been decoded (set at its last prune)
 2     ERROR        W1C   RUN was written to 1 with an unsupported code
-3     CORE_RESET   W1C   the core has been reset (set when ``rst_n`` is seen low)
+3     CORE_RESET   W1C   the core has been reset (set in every ``hclk`` cycle in
+                         which ``rst_n`` is seen low, so a clear during the reset
+                         does not hold)
 ====  ===========  ====  ==========================================================
 
 A sticky bit that is set by an event and cleared by a write in the same cycle
@@ -153,10 +163,28 @@ DONE.
 Read after write
 ~~~~~~~~~~~~~~~~
 
-A read whose address phase is the data phase of a write to the same register
-returns the value after that write, with write-one-to-clear applied and with any
-event of that cycle included. A read and an event in the same cycle return the
-value before the event.
+A read returns the registers as they stand in its address phase: a write to
+another register in that cycle, and an event of that cycle, show in the next
+read. A read whose address phase is the data phase of a write to the same
+register returns the value after that write, with write-one-to-clear applied
+and with any event of that cycle included. BUSY is read as it stands in the
+address phase, also after a write to STATUS.
+
+Latencies
+~~~~~~~~~
+
+Each bound is counted in whole cycles from the edge named, and includes one
+cycle for a synchronizer's first stage to settle.
+
+- The core follows a write of RUN at most 1 ``hclk`` cycle plus 3 ``clk``
+  cycles after the edge that ends its data phase, and ``llr_ready`` can rise at
+  the next ``clk`` edge, within 6 ``clk`` cycles at either grade.
+- DONE, COUNT and METRIC change at the same ``hclk`` edge, at most 4 ``hclk``
+  cycles after the codeword's first message word is offered. They can change
+  before it, while ``msg_ready`` holds an earlier message.
+- BUSY reads 0 in a read whose address phase begins at least 15 ``hclk`` cycles
+  after the edge at which RUN fell and at least 5 ``hclk`` cycles after the
+  ``clk`` edge at which the last message word was taken.
 
 Resets
 ------
@@ -173,7 +201,10 @@ Resets
        frame buffers. ``llr_ready`` and ``msg_valid`` are 0 from assertion
        until the core runs again. The registers keep their values and
        CORE_RESET is set. After release the core waits for RUN and starts at
-       beat 0.
+       beat 0. A codeword counts, with DONE and METRIC, when its last prune
+       comes at least 2 ``clk`` cycles before ``rst_n`` falls, even though the
+       reset cuts its message, and does not count when it comes later; within
+       one ``hclk`` cycle of that boundary either outcome can occur.
      - 8 ``clk`` and 4 ``hclk`` cycles
    * - ``hresetn``
      - Registers, RUN and ``irq`` clear. The core finishes the frame in
@@ -198,7 +229,8 @@ Requests that meet
 =======================================  ===================================================
 Case                                     Outcome
 =======================================  ===================================================
-RUN = 1 written while BUSY is 1          ignored; RUN keeps its value
+RUN = 1 written while BUSY is 1          ignored; RUN keeps its value, and the enables
+                                         are written
 CODE written while RUN or BUSY is 1      ignored
 RUN = 0 written mid-frame                the frame in progress completes and is decoded
 W1C write and the same bit's event       the bit stays set
@@ -241,11 +273,12 @@ LLR port
   review).
 - The source holds a beat on the port until it is taken. A beat offered in a
   cycle after a cycle with ``llr_ready`` at 0 is not taken.
-- ``llr_ready`` is 0 when fewer than 4 skid entries are free, counting the
-  beat taken at the last edge. A beat can still be taken in the first cycle
-  with ready at 0, and the 4 entries cover it, the two beats before it that
-  the registered ready had already admitted, and the entry that the next
-  beat is written to. The skid buffer never overflows.
+- ``llr_ready`` is 0 in a cycle when fewer than 4 skid entries are free after
+  the edge that begins it, a beat taken at that edge not yet counted. A beat
+  can still be taken in the first cycle with ready at 0, and the 4 entries
+  cover it, the two beats before it that the registered ready had already
+  admitted, and the entry that the next beat is written to. The skid buffer
+  never overflows.
 - When RUN falls in the middle of a frame, the block takes the rest of the
   frame. While RUN is 0, ``llr_ready`` is never 1 in two cycles in a row, so
   the rest of a stopped frame is taken at up to one beat every other cycle,
