@@ -31,6 +31,18 @@ foreach name $names {
 }
 puts "eco: [llength $nets] nets with Metal1 within $sram_metal1_band um of an SRAM"
 
+# NETS THAT THE SIGN-OFF'S EXTRACTION SPLITS
+# The sign-off's extractor, reading the DEF, leaves these nets in two pieces where collinear
+# Metal2 segments meet over a via, although the wires are whole and the router's own
+# extraction reads them whole. Each is routed again so that its wires take another shape.
+set split_nets {spare_199_lo}
+foreach name $split_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: net $name is not in the database" }
+  if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+}
+puts "eco: [llength $split_nets] nets that the sign-off's extraction splits"
+
 if {[llength $nets] > 0} {
   # KEEP-OUT BANDS
   set metal1 [[ord::get_db_tech] findLayer Metal1]
