@@ -349,6 +349,8 @@ check:
 	$(MAKE) revb-rtl
 	signoff run $(CONFIG_REVB) --only lock,design,bench,coverage$(CI_MUTANTS) --out build/signoff/ci_revb_function
 	$(MAKE) revb-eco
+	$(MAKE) check-revb-eco
+	$(MAKE) test-check-revb-eco
 	$(MAKE) revb-equivalence
 	$(MAKE) xcheck-netlist
 	$(MAKE) test-xcheck-netlist
@@ -550,7 +552,8 @@ SIGNOFF_FLAGS ?=
 # build/signoff_logs/NAME.log and is printed when the run ends.
 SIGNOFF_JOBS ?= 1
 SIGNOFF_CORES ?=
-OWN_CHECKS := xcheck xcheck-netlist test-xcheck-netlist revb-xcheck check-final scan-shift test-scan-shift \
+OWN_CHECKS := xcheck xcheck-netlist test-xcheck-netlist revb-xcheck check-final check-revb-eco test-check-revb-eco \
+              scan-shift test-scan-shift \
               revb-scan-shift check-floorplan test-floorplan-check equivalence-final revb-equivalence xor test-xor \
               test-stage-mem-assert timing-correlation test-timing-correlation revb-timing-correlation
 signoff: final revb-rtl revb-synth revb-eco
@@ -635,6 +638,15 @@ $(REVB_BUILD)/layout/revb.def: $(REVB_BUILD)/layout/inputs.sha256
 	  || { tail -30 $(@D)/eco.log; exit 1; }
 
 $(REVB_BUILD)/layout/revb.gds $(REVB_BUILD)/layout/revb.v $(REVB_BUILD)/layout/mapping.tsv $(REVB_BUILD)/layout/registers.tsv: $(REVB_BUILD)/layout/revb.def ;
+
+# The ECO route's figures from the stage's own summary lines, judged as revision A's route is,
+# and the check's own test on doctored copies of the log.
+.PHONY: check-revb-eco test-check-revb-eco
+check-revb-eco: $(REVB_BUILD)/layout/revb.def
+	python3 scripts/check_final.py --eco-log $(REVB_BUILD)/layout/eco.log
+
+test-check-revb-eco: $(REVB_BUILD)/layout/revb.def
+	python3 tests/eco/test_check_revb_eco.py --eco-log $(REVB_BUILD)/layout/eco.log --out $(REVB_BUILD)/check_eco_test
 
 # Revision B's final netlist against the patched RTL: the same two proofs as revision A's, on
 # revision B's own synthesis, with the spares in use kept and their flops under the names of

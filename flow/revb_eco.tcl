@@ -91,11 +91,14 @@ puts "revb_eco: [dict size $used] spares used, [dict size $touched] nets reroute
 
 # TIMING OF THE CHANGE
 # Slack through every used spare's output, setup at the slow corner and hold at the fast one.
+# The worst of each is returned for the summary.
 proc report_change {label} {
   upvar used used out_dir out_dir
   set report [open $out_dir/timing_$label.txt w]
   puts $report "# slack through each revision B spare ($label)"
   puts $report "spare\tcell\tsetup_slow_ns\thold_fast_ns"
+  set setups {}
+  set holds {}
   foreach name [lsort [dict keys $used]] {
     set inst [find_inst $name]
     set master [[$inst getMaster] getName]
@@ -107,14 +110,19 @@ proc report_change {label} {
       set setup_d [format %.3f [get_property [get_pins $name/D] slack_max]]
       set hold_d [format %.3f [get_property [get_pins $name/D] slack_min]]
       puts $report "$name/D\t$master\t$setup_d\t$hold_d"
+      lappend setups $setup_d
+      lappend holds $hold_d
     }
     puts $report "$name/$pin\t$master\t$setup\t$hold"
+    lappend setups $setup
+    lappend holds $hold
   }
   close $report
   report_checks -through [get_pins -of_objects [get_cells [dict keys $used]] -filter "direction == output"] \
     -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out_dir/paths_setup_$label.txt
   report_checks -through [get_pins -of_objects [get_cells [dict keys $used]] -filter "direction == output"] \
     -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out_dir/paths_hold_$label.txt
+  return [list [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::min {*}$holds]]
 }
 
 estimate_parasitics -global_routing
@@ -125,9 +133,11 @@ if {$mode eq "plan"} {
 }
 
 # DETAILED ROUTE
-# No diode can be added, so an antenna violation is a failure of the change.
+# The antenna violations are counted beside the router's and printed in the summary, where
+# either fails CI, because no diode can be added.
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration
-check_antennas
+set router_violations [detailed_route_num_drvs]
+set antenna_violations [check_antennas]
 estimate_parasitics -global_routing
 report_change routed
 
@@ -155,3 +165,19 @@ puts [exec $python [file dirname [info script]]/merge_gds.py 2>@1]
 # Revision A's front-end fill is part of the frozen base layers and is copied unchanged.
 puts [exec $python [file dirname [info script]]/fill_front.py --gds $out_dir/revb.gds --top $top \
   --copy-from $base_dir/final/final.gds 2>@1]
+
+# TIMING ON EXTRACTED WIRES
+# Extracted again with revision B's own metal fill, as revision A's final stage times its layout.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+lassign [report_change extracted] spare_setup spare_hold
+
+# SUMMARY FOR CI
+# One line a figure, read by scripts/check_final.py.
+puts "revb_eco: router_violations $router_violations"
+puts "revb_eco: antenna_violations $antenna_violations"
+foreach scene {slow fast} {
+  puts "revb_eco: setup_slack_${scene}_ns [format %.3f [worst_slack -max -scene $scene]]"
+  puts "revb_eco: hold_slack_${scene}_ns [format %.3f [worst_slack -min -scene $scene]]"
+}
+puts "revb_eco: spare_setup_slack_ns $spare_setup"
+puts "revb_eco: spare_hold_slack_ns $spare_hold"
