@@ -73,7 +73,7 @@ SIM := $(BUILD)/sim
 RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-sim: $(SIM)/verilator.pass $(SIM)/fourstate.pass
+sim: $(SIM)/verilator.pass $(SIM)/fourstate.pass reset-run
 
 $(SIM)/inputs.sha256: FORCE
 	@$(call stamp,$(RTL) $(BENCH_LIST) $(shell test -f $(BENCH_LIST) && grep -Eo '^[^-+#][^ ]*' $(BENCH_LIST)),$(SIM_VERSION) LEAF_ENGINES=$(LEAF_ENGINES))
@@ -97,6 +97,53 @@ $(SIM)/fourstate.pass: $(SIM)/inputs.sha256
 	  else echo "FAIL  $$args ($$log)"; exit 1; fi; \
 	done
 	touch $@
+
+# FABRIC RESET IN THE RUN CROSSING
+# A bench of its own beside the locked one: hresetn in each hclk cycle after a write of RUN and
+# after a core reset with RUN at 1, under both simulators at both core clock periods. The rtl/ of
+# RESET_RUN_SRC is run, so revision B's copy and older revisions run the same bench.
+RESET_RUN_SRC ?= .
+RESET_RUN ?= $(BUILD)/reset_run
+RESET_RUN_ARGS ?=
+RESET_RUN_BENCH := tb/rmdec_reset_run_tb.sv
+RESET_RUN_PERIODS := 8.0 6.666
+reset_run_verdict = if [ $(2) -eq 0 ] && grep -v '^- ' $(1) | tail -1 | grep -qx 'BENCH PASS'; then echo "pass  $(3)"; \
+                    else grep -m 20 '^BENCH FAIL' $(1) || true; echo "FAIL  $(3) ($(1))"; status=1; fi
+.PHONY: reset-run reset-run-revb
+
+reset-run: $(RESET_RUN)/verilator.pass $(RESET_RUN)/fourstate.pass
+
+$(RESET_RUN)/inputs.sha256: FORCE
+	@$(call stamp,$(addprefix $(RESET_RUN_SRC)/,$(RTL)) $(RESET_RUN_BENCH) $(BENCH_LIST) tests/cases/codes.hex \
+	  $(filter-out tb/rmdec_tb.sv,$(filter tb/%,$(shell grep -Eo '^[^-+#][^ ]*' $(BENCH_LIST)))),$(SIM_VERSION) $(RESET_RUN_ARGS))
+
+$(RESET_RUN)/bench.f: $(RESET_RUN)/inputs.sha256
+	sed -e 's|^rtl/|$(RESET_RUN_SRC)/rtl/|' -e 's|^tb/rmdec_tb\.sv$$|$(RESET_RUN_BENCH)|' $(BENCH_LIST) > $@.next
+	grep -qx '$(RESET_RUN_BENCH)' $@.next || { echo "reset-run: $(BENCH_LIST) names no tb/rmdec_tb.sv"; exit 1; }
+	mv -f $@.next $@
+
+$(RESET_RUN)/verilator.pass: $(RESET_RUN)/bench.f
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module rmdec_reset_run_tb -f $< \
+	  -Mdir $(RESET_RUN)/verilator -o tb > $(RESET_RUN)/verilator_build.log 2>&1 || { tail -30 $(RESET_RUN)/verilator_build.log; exit 1; }
+	status=0; for period in $(RESET_RUN_PERIODS); do \
+	  log=$(RESET_RUN)/verilator_$$period.log; rc=0; \
+	  $(RESET_RUN)/verilator/tb +period_ns=$$period $(RESET_RUN_ARGS) > $$log 2>&1 || rc=$$?; \
+	  $(call reset_run_verdict,$$log,$$rc,reset-run verilator clk $$period ns); \
+	done; exit $$status
+	touch $@
+
+$(RESET_RUN)/fourstate.pass: $(RESET_RUN)/bench.f
+	status=0; for period in $(RESET_RUN_PERIODS); do \
+	  log=$(RESET_RUN)/fourstate_$$period.log; rc=0; \
+	  $(call SIMULATE,1) -f $< --top rmdec_reset_run_tb +period_ns=$$period $(RESET_RUN_ARGS) > $$log 2>&1 || rc=$$?; \
+	  $(call reset_run_verdict,$$log,$$rc,reset-run four-state clk $$period ns); \
+	done; exit $$status
+	touch $@
+
+# Revision B's copy with the registered llr_ready of its LLR port.
+reset-run-revb:
+	$(MAKE) revb-rtl
+	$(MAKE) reset-run RESET_RUN_SRC=$(REVB_SRC) RESET_RUN=$(REVB_BUILD)/reset_run RESET_RUN_ARGS=+handshake=registered
 
 # POWER WORKLOAD
 # The bench's workload run with the power probes bound in from outside the locked bench. The
@@ -335,6 +382,7 @@ check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage$(CI_MUTANTS) --out build/signoff/ci_function
 	python3 model/test_model.py
 	$(MAKE) unit
+	$(MAKE) reset-run
 	$(MAKE) test-unit-mutants
 	$(MAKE) xcheck
 	$(MAKE) final
@@ -347,6 +395,7 @@ check:
 	$(MAKE) equivalence-final
 	$(MAKE) test-stage-mem-assert
 	$(MAKE) revb-rtl
+	$(MAKE) reset-run-revb
 	signoff run $(CONFIG_REVB) --only lock,design,bench,coverage$(CI_MUTANTS) --out build/signoff/ci_revb_function
 	$(MAKE) revb-eco
 	$(MAKE) check-revb-eco
@@ -553,7 +602,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
 SIGNOFF_CORES ?=
 OWN_CHECKS := xcheck xcheck-netlist test-xcheck-netlist revb-xcheck check-final check-revb-eco test-check-revb-eco \
-              scan-shift test-scan-shift \
+              reset-run reset-run-revb scan-shift test-scan-shift \
               revb-scan-shift check-floorplan test-floorplan-check equivalence-final revb-equivalence xor test-xor \
               test-stage-mem-assert timing-correlation test-timing-correlation revb-timing-correlation
 signoff: final revb-rtl revb-synth revb-eco
