@@ -98,7 +98,7 @@ reason = "the status word is held from one done toggle to the next, and the fabr
 # specification's Revision B table) is held and qualified as the metric beside it.
 [[crossing]]
 scheme = "qualified"
-from = ["spare_183_9"]
+from = ["spare_74_9"]
 reason = "the tie flag is held from one done toggle to the next, and the fabric takes it on the synchronized toggle"
 
 [[crossing]]
