@@ -200,3 +200,15 @@ specification, and the test or run that covers it. No requirement was eased.
        after both resets are released.
      - Bench runs ``core_reset``, ``fabric_reset`` and ``both_resets`` after
        odd and even numbers of codewords.
+   * - S6
+     - high
+     - A fabric reset returns CODE to 0xA03 while a rise of RUN is still in
+       the core's synchronizer, after a write of RUN = 1 or after a core reset
+       with RUN at 1, and the core takes the reset value: 256 beats of RM(1,6)
+       frames are taken as one RM(3,10) frame and 6 words are sent.
+     - The core reads a copy of CODE that is loaded at the edge at which RUN
+       rises and cleared by no reset, and RUN is sent one ``hclk`` cycle
+       later, so the copy has settled before the core can see the rise.
+     - ``make reset-run`` and ``make reset-run-revb``: ``hresetn`` in each
+       ``hclk`` cycle of the crossing, at an edge and between edges, after the
+       write and after ``rst_n`` rises (run 20).
