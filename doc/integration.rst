@@ -7,7 +7,10 @@ mode. These notes are for the chip team that places it. The figures are those
 of release 1.2's revision A, the layout of run 18 signed off at both grades in
 run 19, unless a revision B figure is named or a figure names another run.
 Earlier releases (1.0 of run 12, 1.1 of run 15, 1.1.1 of run 17) differ in
-the figures below, not in the ports, pins, outline or supplies.
+the figures below, not in the ports, pins, outline or supplies. Run 20's
+layout, on main since a6699a7, keeps the ports, pins, outline and supplies;
+its views and reports have not been built, and its sign-off figures are in
+the README.
 
 Placement and pins
 ------------------
