@@ -56,6 +56,10 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
      signed off at both grades    (four       (150)
      (record, release bars)       configs)    +0.791
                                               (125)
+20   the core's copy of CODE; a   sign-off    +0.227   0.00   +0.086      0       0 (sign-off DRC: 0)    2.46
+     new layout of both           (four       (150)
+     revisions (release bars)     configs)    +0.929
+                                              (125)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
@@ -78,4 +82,8 @@ base on main, judged by every sign-off check but the record and the kit's
 extra rules (the grade's own checks at both grades); its trial layouts 18a
 to 18d are in its record. Run 19
 is the release run of release 1.2 on run 18's layout, four configurations
-(both revisions at both grades) with the release bars.
+(both revisions at both grades) with the release bars. Run 20's row is the
+layout of a126565, judged by whole sign-off runs with the release bars in
+the working tree; its first rmdec run failed only the record, which held
+the old count of excepted endpoints, and its record describes what ran
+after it.

@@ -11,8 +11,9 @@ and 150 MHz on the core clock.
 
 ![Routed layout of rmdec](doc/images/rmdec_layout.png)
 
-The picture is the routed layout of release 1.2's revision A (built in run
-18; revision B differs from it only in metal and has no picture of its own),
+The picture is the routed layout of run 20's revision A (the layout that
+commit a126565 builds; revision B differs from it only in metal and has no
+picture of its own),
 with its Metal4 (upright) and Metal5 wires, drawn by `make picture`, which
 leaves out the fill. The eight stage banks ring the lanes,
 the frame buffers sit at the west end by the LLR port and the re-encoder
@@ -35,7 +36,8 @@ A later RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit. The derivation is in `doc/spec.rst`
 (Floorplan). Release 1.1 changed the RTL for power, each commit naming the
 power figure behind it, and the floorplan holds the frozen core of 6,100
-sites by 516 rows.
+sites by 516 rows. Run 20 changed the register block to mend a fabric reset
+that meets a start (review finding S6, commit a6699a7).
 
 ## Releases
 
@@ -47,11 +49,12 @@ sites by 516 rows.
 | 1.1.1 | 130ba21 | release 1.1's cells, filled and held to the kit's density rules, with the release bars | `runs/r17-release-1.1.1.rst` |
 | 1.2 | eca321c | a new base for a 150 MHz grade beside the 125 MHz one, one layout per revision signed off at both: the SRAM clock lead planned in the tree stage, scan stitched in clock-gate runs (hold buffers 4,214 to 2,616), a 0.8 ns slew cap, shift mode in the repairs | `runs/r18-150mhz-grade.rst`, `runs/r19-release-1.2.rst` |
 
-Each release builds from its commit. The commits after a release commit add
-records and documents only, with one exception after release 1.2: 6333611
-gives revision B's 150 MHz timing reports a folder of their own in the
-Makefile, which no layout stage and no sign-off check reads, and `tb/pending`
-lists the extra-rule runs that release 1.2 has not had.
+Each release builds from its commit. The commits after release 1.2 up to
+a6699a7 add records and documents only, with one exception: 6333611 gives
+revision B's 150 MHz timing reports a folder of their own in the Makefile,
+which no layout stage and no sign-off check reads. From a6699a7 on, main
+holds run 20's RTL, bench, checks and layout (the section Run 20 below),
+which no release has yet.
 
 Release 1.1.1 keeps release 1.1's cells and routing and adds a fill stage
 after the last routing of each revision. Metal fill on Metal1 to TopMetal2
@@ -118,6 +121,42 @@ equal run 18's working build byte for byte. A CI dry run of 6333611 passed in
 45 minutes. The kit's extra rules, which the release bars leave out at this
 size, have not run on release 1.2's masks (Status).
 
+## Run 20: the core's copy of CODE
+
+A fabric reset that met a start made the core decode with CODE's reset value.
+After a write of RUN = 1, or after a core reset with RUN at 1, a fabric reset
+in the few cycles before the core had seen RUN rise returned CODE to 0xA03,
+which the core then took, so 256 beats of RM(1,6) frames were decoded as one
+RM(3,10) frame (review finding S6). Run 20 mends it and lays out both
+revisions again with the flow and settings of release 1.2.
+
+- The core reads a copy of CODE in the register block, loaded at the edge at
+  which RUN rises and cleared by no reset, and RUN is sent to the core one
+  `hclk` cycle later (the specification's crossing table). RUN reaches the
+  core 10 ns later than before; the interface gives the latencies.
+- `tb/rmdec_reset_run_tb.sv` (`make reset-run`, `make reset-run-revb`)
+  asserts `hresetn` in each `hclk` cycle of the crossing, at an edge and
+  between edges, after the write and after `rst_n` rises. Both revisions
+  pass 216 of 216 cases at both grades under both simulators; the RTL before
+  the mend fails 50 of them at 125 MHz and 42 at 150 MHz.
+- CI judges revision B's ECO route (`make check-revb-eco`) as it judges
+  revision A's.
+- The layout has 120,968 synthesized cells (the sign-off counts 120,956) and
+  1,889 hold buffers (release 1.2: 2,616), and revision B maps onto 77
+  spares with 3,497 left. The ECO stage routes one spare tie net again,
+  which the sign-off's extractor read in two pieces.
+
+Three configurations then ran whole with the release bars in the working
+tree (run 20) and gave SIGNOFF PASS: revision A at 150 MHz with 30 checks
+passed, revision B at both grades with 31, the frozen base held, the record
+compared and the density rules included (+0.929 ns at 125 MHz, +0.227 ns
+at 150 MHz, hold +0.086 ns, 52.57 and 62.82 mW). Revision A at 125 MHz has
+no SIGNOFF PASS: its first whole run, at a126565, passed 29 checks and
+failed only the record, which held release 1.2's count of excepted
+endpoints; a record run of the exceptions check renewed it (79da15a), and
+the configuration has not run whole since. The kit's extra rules have not
+run on these masks either, so run 20 is not a release yet (Status).
+
 ## Targets and results
 
 Release 1.1's figures are from run 15 and release 1.1.1's from run 17.
@@ -174,6 +213,33 @@ the fast corner, with the sign-off's extraction.
 | Equivalence | two proofs EQUIVALENT | two proofs EQUIVALENT | the same netlists | the same netlists | `make equivalence-final`, `make revb-equivalence` |
 | Sign-off | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | run 19 |
 
+### Run 20 (not a release)
+
+The figures come from the whole sign-off runs of run 20 with the release
+bars (`signoff run signoff/NAME.toml -j 14 --release` in the working tree at
+79da15a, the layout that a126565 builds), unless another source is named.
+
+| Target | 125 MHz grade, A | 125 MHz grade, B | 150 MHz grade, A | 150 MHz grade, B | Source |
+|---|---|---|---|---|---|
+| Core clock, setup | +0.929 ns of 8.0 ns (LLR capture; the a126565 run) | +0.929 ns | +0.227 ns of 6.666 ns | +0.227 ns | sign-off slack check |
+| Hold | +0.086 ns (the a126565 run) | +0.087 ns | +0.086 ns | +0.087 ns | sign-off slack check |
+| Shift mode, setup | +1.512 ns (6.666 ns bound) | the same | +1.512 ns | +1.512 ns | sign-off slack check |
+| RM(3,10) codeword | 2,749 cycles (at most 3,000) | 2,749 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check |
+| Power, bench workload | 52.57 mW at 125 MHz (at most 56.3 mW; the a126565 run) | 52.57 mW | 62.82 mW at 150 MHz (at most 67.5 mW) | 62.81 mW | sign-off power check and goals |
+| Size | 120,956 synthesized cells; cell area 2,458,285 um2 | 120,534 synthesized cells (its own synthesis); 77 spares rewired, no cell added, removed, moved or resized | the same | the same | sign-off size, placement and frozen checks |
+| Outline | core 2928.0 x 1950.5 um, die 5,817,191 um2 | the same | the same | the same | sign-off placement check and goals |
+| Static IR drop | 0.07% (VDD 0.792 mV, VSS 0.709 mV; the a126565 run) | 0.07% (VDD 0.800 mV, VSS 0.713 mV) | 0.07% (VDD 0.888 mV, VSS 0.713 mV) | 0.07% (VDD 0.888 mV, VSS 0.717 mV) | sign-off IR check |
+| Signal layers | Metal1 to Metal5, 0 router violations, 0 antenna violations | the same, 177 nets rerouted by the ECO; paths through the 77 spares keep +0.908 ns setup at 150 MHz and +0.170 ns hold | the same files | the same files | sign-off routing and antenna checks; ECO stage summary |
+| Spares | 346 sets, 2% of the cell area and 100 um reach held | 77 used, 3,497 left | the same | the same | floorplan check; `make spares-report` |
+| Hold buffers | 1,889 (release 1.2: 2,616) | the same | the same | the same | layout logs |
+| Clock slew at flops, typical | 63.3 ps (150 ps) | 63.3 ps | 63.3 ps | 63.3 ps | sign-off clocks check |
+| Density | Metal2 35.98% the closest to its limit (at least 35%) | Metal2 35.97% | the same files | the same files | sign-off DRC check with `density`; `scripts/density_report.py` |
+| DRC with density, LVS | 0 markers (590 rules and density, 55 min); LVS clean (the a126565 run) | 0 markers (590 rules and density, 53 min); LVS clean | 0 markers (590 rules and density, 48 min); LVS clean | 0 markers (590 rules and density, 50 min); LVS clean | sign-off drc and lvs checks |
+| DRC, the kit's extra rules | not run (open) | not run (open) | the same files | the same files | - |
+| Base layers | - | XOR empty | - | XOR empty | `make xor` (CI dry run) |
+| Equivalence | two proofs EQUIVALENT | two proofs EQUIVALENT | the same netlists | the same netlists | `make equivalence-final`, `make revb-equivalence` (CI dry run) |
+| Sign-off | SIGNOFF FAIL at a126565: 29 passed, the record failed on the old count of excepted endpoints; not run again with the new record (open) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | run 20 |
+
 ## Revision B
 
 Revision B (`eco/`, the specification's Revision B section, the interface's
@@ -189,86 +255,97 @@ with revision A's on every base layer, and `make spares-report` lists the
 spares used and left (`scripts/spares_revb.txt`, generated). Run 11's ECO had
 three faults (TIE never cleared, two reset leaves at fanout 9, two ports
 without a buffer); their causes and fixes are in run 12's record. On release
-1.1's base the same lists map onto 77 of its spares (run 15), and on release
-1.2's base onto 77 of its spares (run 18). The spare flop that holds the
-tie flag is `spare_183_9` in release 1.2 (`spare_124_9` in release 1.1),
-and the revision B configurations name it in the crossing that qualifies
-the flag. Since release 1.1.1 the ECO
+1.1's base the same lists map onto 77 of its spares (run 15), on release
+1.2's base onto 77 of its spares (run 18), and on run 20's layout onto 77
+of its spares, with 3,497 left. The spare flop that holds the tie flag is
+`spare_74_9` on run 20's layout (`spare_183_9` in release 1.2,
+`spare_124_9` in release 1.1), and the revision B configurations name it in
+the crossing that qualifies the flag. The ECO stage ends its log with one
+line a figure: the router's violations after the detailed route of the
+touched nets, the antenna violations, the worst setup and hold slack of the
+block at the slow and fast corners on extracted wires with revision B's
+fill, and the worst setup and hold through the spares in use. `make
+check-revb-eco` judges them as `make check-final` judges revision A's
+route, and a miss is open only where `tb/pending` lists it as
+`revb_eco_NAME`. Since release 1.1.1 the ECO
 stage takes out revision A's metal fill before it reroutes, fills its own
 metal afterwards and copies revision A's Activ fill unchanged.
 
 ## Status
 
-Release 1.2 (commit eca321c) is the latest release. Its figures stand in the
-table above; releases 1.1.1 (130ba21) and 1.1 (c1f0ee0) still build from
-their commits (run 19: release 1.1.1's final DEFs equal its release run's
-byte for byte, and release 1.1's cells, nets and supply nets equal release
-1.1.1's before its fill).
+Release 1.2 (commit eca321c) is the latest release. Main holds run 20 (from
+a6699a7): the mend of the CODE crossing, its bench, CI on revision B's ECO
+route and a new layout of both revisions, signed off with the release bars on three of the four configurations (run 20). It is not a release
+yet: revision A at 125 MHz has not run whole since the record
+was renewed, the kit's extra rules have not run on its masks, and its
+sign-off ran in the working tree, not in a clean clone.
 
 Closed:
 
+- The fault of review finding S6, a fabric reset that meets a start (run 20):
+  the core's copy of CODE and the later RUN, with a bench of its own that
+  fails before the mend and passes after it on both revisions; the
+  specification's crossing table, the interface and the crossing reasons of
+  the six sign-off configurations say what is true now.
+- CI on revision B's ECO route (run 20): router and antenna violations and
+  setup and hold slack, with its test on doctored logs.
+- The interface's rules that a reader had to guess: read after write, when
+  `llr_ready` counts free entries, CORE_RESET during a long reset, `haddr[1:0]`,
+  the enables of an ignored RUN write, the codeword's cycle figures, the
+  rest of a stopped frame, a codeword cut by `rst_n`, three latencies, and
+  the resets while the chains shift (commit cdd778f).
 - Release 1.2 (runs 18 and 19): SIGNOFF PASS under the release bars on
-  both revisions at both grades from a clean clone, the record compared and
-  the density rules included (+0.791 ns at 125 MHz, +0.134 ns at 150 MHz,
-  hold +0.079 ns, 52.27 and 62.50 mW), every own check passing; revision
-  B's views and reports, the integration notes and the timer correlation on
-  the new base.
-- The 150 MHz grade: where release 1.1 failed by class, with each class's
-  fix and the SRAM clock lead of each group pin by pin from the models (the
-  specification's section Timing grades, `scripts/sram_budget.py`); met on
-  the fourth trial of run 18 with +0.134 ns at the slow corner.
-- The cause of release 1.1's hold buffers: a scan order that ignored clock
-  gates, on a tree that hangs 15 gates high. Stitching by clock-gate runs
-  took the scan hops under the margin from 2,146 to 36 on release 1.1's
-  netlist and from 4,214 hold buffers to 1,604 (run 18).
-- Revision B on release 1.2: 77 spares, XOR empty, both equivalence proofs,
-  its views and reports at both grades (run 19).
-- The kit's extra DRC rules on release 1.1.1's masks: revision A 0 markers
-  in 1 h 57 min, revision B 0 markers in 2 h 07 min (run 18).
+  both revisions at both grades from a clean clone, every own check passing.
+- The 150 MHz grade (run 18, the specification's section Timing grades).
+- The cause of release 1.1's hold buffers (run 18).
+- The kit's extra DRC rules on release 1.1.1's masks (run 18).
 - Release 1.1.1 (run 17), the timer correlation (run 16), the prune and pass
   start check, release 1.1's power goal (run 15), the specification,
   interface, review table, model, RTL and testbench, and our own checks, each
-  seen to fail on a bad input in its test (the four-state reset checks, the
-  routed-layout check, the scan shift, the floorplan check, the equivalence
-  proofs, the base-layer XOR, the timer correlation and the stage memory
-  check).
+  seen to fail on a bad input in its test.
 
 Open, or not checked:
 
-- The kit's extra DRC rules on release 1.2's masks have not run to their
-  end. Each takes about two hours and 20 GB (run 18), and in run 19 they
-  could not run beside the release run: two attempts on revision A beside it
-  were stopped by our memory guard, after about 45 and 8 minutes, when 3 and
-  4 GB were left. Release 1.1.1's masks passed them (run 18); release 1.2's masks
-  are new, so the item stays open.
-- Release 1.2 has 2,616 hold buffers. The scan hops take 90 of them; most
-  of the rest hold paths between flops behind different clock gates, whose
-  clocks the SRAM lead slows where four stage banks hang on upper tree nets
-  with 790 to 1,154 um of wire to the SRAM pin. A trial in run 19 drove
-  those SRAM clocks through a buffer at the top of the wire: the tree stage's
-  hold buffers fell from 2,218 to 1,409, but the banks lost 0.17 to 0.39 ns of
-  their lead and setup at 150 MHz missed by 0.19 ns there; the lead rounds
-  after the buffers are the next step, not tried. The
-  same long wires give the SRAM clock pins the highest clock slew of the
-  network (246.9 ps at S1 at the slow corner, within the models' limits).
+- Revision A at 125 MHz (`signoff/rmdec.toml`) on run 20's layout: its whole
+  run at a126565 passed 29 checks and failed the record on
+  `excepted_endpoints` (2308 against release 1.2's 2324). After the record
+  was renewed (79da15a) it was started again at 05:17, and that run had not
+  ended when this was written; it needs one whole run (about an hour).
+- The kit's extra DRC rules have not run on run 20's masks, nor on release
+  1.2's. Three attempts on revision A beside run 20's sign-off runs were
+  stopped by our memory guard with 6.5, 4.8 and 2.7 GB left; they need a
+  session of their own, about two hours for each revision. Release 1.2's
+  masks, built again from its commit on this machine, are not the same
+  file as run 19's (final DEF `4973aace...` against `f7532b6f...`, with the
+  same tools and figures), so they can no longer be checked as released.
+- Revision B, when the core sees RUN for exactly one `clk` cycle, takes one
+  beat, keeps it as beat 0 of the next run and decodes nothing, where
+  revision A takes and decodes the frame (found by the reset-run bench, run
+  20): its LLR patch judges that beat by the grant of the wrong cycle. The
+  interface does not say which is right; no change was made.
+- The hand-off views and reports and the integration notes' figures are
+  release 1.2's; they were not rebuilt on run 20's layout.
+- Run 20's layout has 1,889 hold buffers (release 1.2: 2,616). Most hold
+  paths between flops behind different clock gates, whose clocks the SRAM
+  lead slows; the buffer trial of run 19 and its next step (lead rounds after
+  the buffers) were not repeated on it.
 - The fill's power is not measured and the sign-off's extraction does not
   read the fill (run 17); the fill's own effect on timing was measured on
   release 1.1.1 only.
 - Our timing reports read the worst LLR capture path 12 ps better than the
-  sign-off at 125 MHz, where the timer correlation, set up as the sign-off
-  is, agrees within 0.6 ps; the cause in the report script was not analysed.
+  sign-off at 125 MHz on release 1.2, where the timer correlation agrees
+  within 0.6 ps; the cause in the report script was not analysed.
 - The stage memory check runs in our own simulations only, since the
   sign-off refuses a bench that reaches inside the design.
 - Surviving mutants that no port can show (14 and 107), and the power-only
   ones that the unit benches kill (12 and 105), as before.
 - The sign-off's rtl check is not a full proof; our timer's reference-pin
-  output pessimism (86 ps on hold at `msg_data[1]`, 149 ps on setup at
-  `llr_ready`); the sign-off's older cell models; the known weaknesses of
-  our own checks; the unused power levers of run 14 (all as in run 17's
-  record).
-- `tb/pending` is the open list. It holds the two extra-rule runs on
-  release 1.2's masks (`rmdec_extra:drc`, `rmdec_revb_extra:drc`); every
-  check that ran on release 1.2 passed.
+  output pessimism; the sign-off's older cell models; the known weaknesses
+  of our own checks; the unused power levers of run 14 (all as in run 17's
+  record). The ECO stage's slack figures are rounded to 1 ps before the
+  worst through the spares is taken.
+- `tb/pending` is the open list. It holds the two extra-rule runs on run
+  20's masks (`rmdec_extra:drc`, `rmdec_revb_extra:drc`).
 
 ## Use
 
@@ -282,13 +359,15 @@ runs each step.
 - `make check` is the test command, and what CI runs: the sign-off's lock,
   design, bench, coverage and mutant checks of both revisions, the model's
   tests, the unit benches of the leaf engine, the SRAM wrappers and the stage
-  memory with their mutant test, the stage memory check's test, the
-  four-state reset check, the flow through detailed routing and fill with a
+  memory with their mutant test, the bench of a fabric reset that meets a
+  start on both revisions (`make reset-run`, `make reset-run-revb`), the
+  stage memory check's test, the four-state reset check, the flow through detailed routing and fill with a
   check of the routed layout, the scan shift
   check and its test, the early sign-off on the placed DEF at the 150 MHz
   grade, the floorplan
   check and its test, the equivalence of the final netlist, and for revision
-  B the ECO stage, its equivalence, the reset checks of both routed netlists
+  B the ECO stage, the check of its route and that check's test
+  (`make check-revb-eco`, `make test-check-revb-eco`), its equivalence, the reset checks of both routed netlists
   with their register tables and tests, its scan shift, and the base-layer
   XOR and its test.
 - `make final` builds revision A's layout, fill included; every stage saves a
