@@ -197,6 +197,10 @@ ran and which that run read at its end):
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS rmdec_revb: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 2999 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rmdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 =====================  ==============  ==============  ==============  ==============
 Figure                 rmdec           rmdec_150       rmdec_revb      rmdec_revb_150
@@ -208,13 +212,11 @@ Power, bench workload  52.57 mW        62.82 mW        52.57 mW        62.81 mW
 IR, VDD / VSS          0.792 / 0.709   0.888 / 0.713   0.800 / 0.713   0.888 / 0.717
                        mV              mV              mV              mV
 Clock slew, typical    63.3 ps         63.3 ps         63.3 ps         63.3 ps
-DRC time (590 rules    55 min (first)  48 min          53 min          50 min
+DRC time (590 rules    50 min          48 min          53 min          50 min
 and density)
-Whole run              59 min (first)  49 min          54 min          50 min
+Whole run              50 min          49 min          54 min          50 min
 =====================  ==============  ==============  ==============  ==============
 
-The rmdec column is the first run's, at a126565, which failed only the
-record; the configuration had not run whole again when this was written.
 Against release 1.2 (run 19) the setup slack is 0.14 ns better at 125 MHz
 and 0.09 ns better at 150 MHz, hold 7 ps better and power 0.3 mW higher; the
 record check compared every figure within its bound. The largest process of

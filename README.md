@@ -146,16 +146,15 @@ revisions again with the flow and settings of release 1.2.
   spares with 3,497 left. The ECO stage routes one spare tie net again,
   which the sign-off's extractor read in two pieces.
 
-Three configurations then ran whole with the release bars in the working
-tree (run 20) and gave SIGNOFF PASS: revision A at 150 MHz with 30 checks
-passed, revision B at both grades with 31, the frozen base held, the record
-compared and the density rules included (+0.929 ns at 125 MHz, +0.227 ns
-at 150 MHz, hold +0.086 ns, 52.57 and 62.82 mW). Revision A at 125 MHz has
-no SIGNOFF PASS: its first whole run, at a126565, passed 29 checks and
+Each configuration then ran whole with the release bars in the working tree
+(run 20) and gave SIGNOFF PASS: revision A with 30 checks passed and revision B
+with 31 at each grade, the frozen base held, the record compared and the
+density rules included (+0.929 ns at 125 MHz, +0.227 ns at 150 MHz, hold
++0.086 ns, 52.57 and 62.82 mW). The first run of revision A at 125 MHz had
 failed only the record, which held release 1.2's count of excepted
-endpoints; a record run of the exceptions check renewed it (79da15a), and
-the configuration has not run whole since. The kit's extra rules have not
-run on these masks either, so run 20 is not a release yet (Status).
+endpoints; a record run of the exceptions check renewed it (79da15a). The
+kit's extra rules have not run on these masks, and the whole runs used the
+working tree, not a clean clone, so run 20 is not a release yet (Status).
 
 ## Targets and results
 
@@ -221,24 +220,24 @@ bars (`signoff run signoff/NAME.toml -j 14 --release` in the working tree at
 
 | Target | 125 MHz grade, A | 125 MHz grade, B | 150 MHz grade, A | 150 MHz grade, B | Source |
 |---|---|---|---|---|---|
-| Core clock, setup | +0.929 ns of 8.0 ns (LLR capture; the a126565 run) | +0.929 ns | +0.227 ns of 6.666 ns | +0.227 ns | sign-off slack check |
-| Hold | +0.086 ns (the a126565 run) | +0.087 ns | +0.086 ns | +0.087 ns | sign-off slack check |
+| Core clock, setup | +0.929 ns of 8.0 ns (LLR capture) | +0.929 ns | +0.227 ns of 6.666 ns | +0.227 ns | sign-off slack check |
+| Hold | +0.086 ns | +0.087 ns | +0.086 ns | +0.087 ns | sign-off slack check |
 | Shift mode, setup | +1.512 ns (6.666 ns bound) | the same | +1.512 ns | +1.512 ns | sign-off slack check |
 | RM(3,10) codeword | 2,749 cycles (at most 3,000) | 2,749 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check |
-| Power, bench workload | 52.57 mW at 125 MHz (at most 56.3 mW; the a126565 run) | 52.57 mW | 62.82 mW at 150 MHz (at most 67.5 mW) | 62.81 mW | sign-off power check and goals |
+| Power, bench workload | 52.57 mW at 125 MHz (at most 56.3 mW; release 1.2: 52.27) | 52.57 mW | 62.82 mW at 150 MHz (at most 67.5 mW) | 62.81 mW | sign-off power check and goals |
 | Size | 120,956 synthesized cells; cell area 2,458,285 um2 | 120,534 synthesized cells (its own synthesis); 77 spares rewired, no cell added, removed, moved or resized | the same | the same | sign-off size, placement and frozen checks |
 | Outline | core 2928.0 x 1950.5 um, die 5,817,191 um2 | the same | the same | the same | sign-off placement check and goals |
-| Static IR drop | 0.07% (VDD 0.792 mV, VSS 0.709 mV; the a126565 run) | 0.07% (VDD 0.800 mV, VSS 0.713 mV) | 0.07% (VDD 0.888 mV, VSS 0.713 mV) | 0.07% (VDD 0.888 mV, VSS 0.717 mV) | sign-off IR check |
+| Static IR drop | 0.07% (VDD 0.792 mV, VSS 0.709 mV) | 0.07% (VDD 0.800 mV, VSS 0.713 mV) | 0.07% (VDD 0.888 mV, VSS 0.713 mV) | 0.07% (VDD 0.888 mV, VSS 0.717 mV) | sign-off IR check |
 | Signal layers | Metal1 to Metal5, 0 router violations, 0 antenna violations | the same, 177 nets rerouted by the ECO; paths through the 77 spares keep +0.908 ns setup at 150 MHz and +0.170 ns hold | the same files | the same files | sign-off routing and antenna checks; ECO stage summary |
 | Spares | 346 sets, 2% of the cell area and 100 um reach held | 77 used, 3,497 left | the same | the same | floorplan check; `make spares-report` |
 | Hold buffers | 1,889 (release 1.2: 2,616) | the same | the same | the same | layout logs |
 | Clock slew at flops, typical | 63.3 ps (150 ps) | 63.3 ps | 63.3 ps | 63.3 ps | sign-off clocks check |
 | Density | Metal2 35.98% the closest to its limit (at least 35%) | Metal2 35.97% | the same files | the same files | sign-off DRC check with `density`; `scripts/density_report.py` |
-| DRC with density, LVS | 0 markers (590 rules and density, 55 min); LVS clean (the a126565 run) | 0 markers (590 rules and density, 53 min); LVS clean | 0 markers (590 rules and density, 48 min); LVS clean | 0 markers (590 rules and density, 50 min); LVS clean | sign-off drc and lvs checks |
+| DRC with density, LVS | 0 markers (590 rules and density, 50 min); LVS clean | 0 markers (590 rules and density, 53 min); LVS clean | 0 markers (590 rules and density, 48 min); LVS clean | 0 markers (590 rules and density, 50 min); LVS clean | sign-off drc and lvs checks |
 | DRC, the kit's extra rules | not run (open) | not run (open) | the same files | the same files | - |
 | Base layers | - | XOR empty | - | XOR empty | `make xor` (CI dry run) |
 | Equivalence | two proofs EQUIVALENT | two proofs EQUIVALENT | the same netlists | the same netlists | `make equivalence-final`, `make revb-equivalence` (CI dry run) |
-| Sign-off | SIGNOFF FAIL at a126565: 29 passed, the record failed on the old count of excepted endpoints; not run again with the new record (open) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | run 20 |
+| Sign-off | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | run 20 |
 
 ## Revision B
 
@@ -275,10 +274,10 @@ metal afterwards and copies revision A's Activ fill unchanged.
 
 Release 1.2 (commit eca321c) is the latest release. Main holds run 20 (from
 a6699a7): the mend of the CODE crossing, its bench, CI on revision B's ECO
-route and a new layout of both revisions, signed off with the release bars on three of the four configurations (run 20). It is not a release
-yet: revision A at 125 MHz has not run whole since the record
-was renewed, the kit's extra rules have not run on its masks, and its
-sign-off ran in the working tree, not in a clean clone.
+route and a new layout of both revisions, signed off with the release bars
+on both revisions at both grades (run 20). It is not a release yet: the
+kit's extra rules have not run on its masks, and its sign-off ran in the
+working tree, not in a clean clone.
 
 Closed:
 
@@ -306,11 +305,6 @@ Closed:
 
 Open, or not checked:
 
-- Revision A at 125 MHz (`signoff/rmdec.toml`) on run 20's layout: its whole
-  run at a126565 passed 29 checks and failed the record on
-  `excepted_endpoints` (2308 against release 1.2's 2324). After the record
-  was renewed (79da15a) it was started again at 05:17, and that run had not
-  ended when this was written; it needs one whole run (about an hour).
 - The kit's extra DRC rules have not run on run 20's masks, nor on release
   1.2's. Three attempts on revision A beside run 20's sign-off runs were
   stopped by our memory guard with 6.5, 4.8 and 2.7 GB left; they need a
