@@ -183,7 +183,7 @@ cycle for a synchronizer's first stage to settle.
   cycles after the codeword's first message word is offered. They can change
   before it, while ``msg_ready`` holds an earlier message.
 - BUSY reads 0 in a read whose address phase begins at least 15 ``hclk`` cycles
-  after the edge at which RUN fell and at least 5 ``hclk`` cycles after the
+  after the edge at which RUN fell and at least 8 ``hclk`` cycles after the
   ``clk`` edge at which the last message word was taken.
 
 Resets
