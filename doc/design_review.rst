@@ -212,3 +212,15 @@ specification, and the test or run that covers it. No requirement was eased.
      - ``make reset-run`` and ``make reset-run-revb``: ``hresetn`` in each
        ``hclk`` cycle of the crossing, at an edge and between edges, after the
        write and after ``rst_n`` rises (run 20).
+   * - S7
+     - medium (revision B)
+     - With revision B's registered ready, a RUN that the core sees for a
+       single ``clk`` cycle admits one beat, which is taken after RUN has
+       fallen. The beat was judged by RUN one cycle after the ready that
+       admitted it, so it was kept as beat 0 of the next run and no frame was
+       decoded, where revision A decodes one.
+     - The grant is delayed once more (``ready_run_prev_q``), so a beat is
+       judged by the RUN of the ready that admitted it, as in revision A.
+     - ``make reset-run-revb``: a beat kept with no frame before it fails, and
+       short runs of RUN = 1 then RUN = 0 in back-to-back writes expect one
+       frame decoded (run 21).

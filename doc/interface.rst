@@ -288,6 +288,11 @@ LLR port
   kept as beat 0 of the next run, starts no frame and does not hold BUSY
   (case S4), as in revision A. The source continues the next run from the
   beat after it.
+- At a frame boundary, the ready that admitted a beat decides whether it
+  starts a frame, as in revision A: a ready raised while RUN was 1 starts one
+  even when RUN has fallen by the edge that takes the beat. A RUN that the
+  core sees for a single ``clk`` cycle therefore takes one whole frame, which
+  is decoded (case S7).
 - The other rules of the LLR port hold as in revision A.
 
 TIE
@@ -340,6 +345,8 @@ Write then read of STATUS                the read returns TIE after the write
 RUN falls with LLRs offered every cycle  the frame completes at one beat every other
                                          cycle, at most one more beat is kept as beat 0
                                          of the next run, and BUSY falls
-``llr_valid`` with ready 0 the cycle     the beat is not taken; the source holds it
-before
+``llr_valid`` after a cycle of ready 0   the beat is not taken; the source holds it
+RUN in the core for one ``clk`` cycle    with LLRs offered every cycle, one frame is taken
+                                         and decoded, and at most one more beat is kept as
+                                         beat 0 of the next run
 =======================================  ===================================================

@@ -843,25 +843,30 @@ Logic that changes
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis of the patched RTL, compared with revision A register by register,
-gives three new registers and three whose next state changes. Everything else
+gives four new registers and four whose next state changes. Everything else
 is equal.
 
-==========================  =====================  =====  ============================
-Register                    Change                 Clock  Reset
-==========================  =====================  =====  ============================
-``u_ingest.ready_prev_q``   new: ``ready_q`` one   clk    core reset
-                            cycle later
-``u_ingest.ready_q``        threshold 4 free, and  clk    core reset
-                            the stop tail
-``u_ingest.beat_q``,        take on                clk    core reset; the entries have
-skid clock-gate enables     ``ready_prev_q``              none
-``u_cdc.tie_hold``          new: the tie flag,     clk    fabric reset in the core
-                            loaded by                     (as ``metric_hold``)
-                            ``cw_done_d`` on the
-                            ungated clock
-``u_ahb_regs.tie_q``        new: STATUS bit 4      hclk   ``hresetn``
-``u_ahb_regs.hrdata_q[4]``  reads TIE for STATUS   hclk   ``hresetn``
-==========================  =====================  =====  ============================
+==============================  =====================  =====  ============================
+Register                        Change                 Clock  Reset
+==============================  =====================  =====  ============================
+``u_ingest.ready_prev_q``       new: ``ready_q`` one   clk    core reset
+                                cycle later
+``u_ingest.ready_q``            threshold 4 free, and  clk    core reset
+                                the stop tail
+``u_ingest.beat_q``,            take on                clk    core reset; the entries have
+skid clock-gate enables         ``ready_prev_q``              none
+``u_ingest.ready_run_prev_q``   new: ``ready_run_q``   clk    core reset
+                                one cycle later
+``u_ingest.beat_run_q``         the grant of the       clk    core reset
+                                ready that admitted
+                                the beat
+``u_cdc.tie_hold``              new: the tie flag,     clk    fabric reset in the core
+                                loaded by                     (as ``metric_hold``)
+                                ``cw_done_d`` on the
+                                ungated clock
+``u_ahb_regs.tie_q``            new: STATUS bit 4      hclk   ``hresetn``
+``u_ahb_regs.hrdata_q[4]``      reads TIE for STATUS   hclk   ``hresetn``
+==============================  =====================  =====  ============================
 
 The change reads these revision A registers and ports, and nothing else:
 
@@ -869,7 +874,9 @@ The change reads these revision A registers and ports, and nothing else:
   occupancy), ``u_ingest.ready_q`` (its output and its old D input),
   ``u_cdc.u_run_sync.q`` (RUN in the core), and the loads of ``ready_q``
   in the ingest other than the ``llr_ready`` port and the scan chain: the
-  input of ``beat_q`` and the skid entries' enable decode.
+  input of ``beat_q`` and the skid entries' enable decode. The grant reads
+  ``u_ingest.ready_run_q`` (its output) and takes the D input of
+  ``u_ingest.beat_run_q``.
 - TIE: ``u_pruner.metric[0..33]`` (slots 0 and 1), ``u_pruner.slot_valid[1]``,
   ``u_cdc.cw_done_d``, ``u_cdc.u_done_sync.q``, ``u_cdc.done_prev``,
   ``u_cdc.settle[2:0]``, ``u_ahb_regs.write_pending_q``,
@@ -881,8 +888,8 @@ Gates on spares
 ~~~~~~~~~~~~~~~
 
 Each change is written as a list of spare gates in the names of these
-registers and ports (``eco/llr_ready.gates``, ``eco/tie.gates``): 8 cells for
-the LLR port and 69 for TIE, among them 3 spare flops. The nets of revision A
+registers and ports (``eco/llr_ready.gates``, ``eco/tie.gates``): 9 cells for
+the LLR port and 69 for TIE, among them 4 spare flops. The nets of revision A
 are found from the register and port names at the time of the ECO, never by
 a generated net name. A register whose reset value is 1 is kept by synthesis
 as its complement in a flop that resets to 0 (``write_reg_q``, which resets
@@ -896,7 +903,7 @@ Gates go near the mean of their inputs and loads, in two passes. A spare flop
 keeps its clock and scan connections, takes the reset from the nearest flop
 on the same reset tree whose leaf has a load free under Liberty's fanout limit
 of 8, and is chosen on the clock the gate needs:
-``ready_prev_q`` and ``tie_hold`` on ungated clk leaves by their loads,
+``ready_prev_q``, ``ready_run_prev_q`` and ``tie_hold`` on ungated clk leaves by their loads,
 ``tie_q`` on an hclk leaf by the register block.
 
 Revision A's spare mix was changed for this before the base was frozen. The
@@ -911,12 +918,13 @@ inverter. The spares then take 2.66% of the cells in run 10 (2.58% on run
 ``make revb-plan`` makes the edits on the final database, routes the touched
 nets globally and reports the slack through every spare used, setup at the
 slow corner and hold at the fast corner, from global-route parasitics. The
-table below is the plan on run 10's layout, the revision A base. No new
-path is short enough to need hold margin from spares: the two new
-flop-to-flop paths (``ready_q`` to ``ready_prev_q`` through the existing
-repeaters, and ``tie_hold``'s own feedback through its mux) keep at least
-0.17 ns at the fast corner. The worst setup slack, 1.84 ns, is on the STATUS
-read, from the AHB address inputs at 5.0 ns to ``hrdata_q[4]``. The table is
-generated by ``make revb-table`` from that plan.
+table below is the plan on run 20's layout, the revision A base, under the
+flow's constraints of the 150 MHz grade. No new path is short enough to need
+hold margin from spares: the new flop-to-flop paths (``ready_q`` to
+``ready_prev_q`` through the existing repeaters, ``ready_run_q`` to
+``ready_run_prev_q`` to ``beat_run_q``, and ``tie_hold``'s own feedback
+through its mux) keep at least 0.14 ns at the fast corner. The worst setup
+slack, 1.35 ns, is on the ready threshold, from ``occupancy`` to
+``ready_q``. The table is generated by ``make revb-table`` from that plan.
 
 .. include:: revb_mapping.rst

@@ -13,3 +13,6 @@ ready_next     nor2      A=g:ready_keep_n B=g:stop_hold                         
 
 # READY OF THE CYCLE BEFORE
 ready_prev_q   flop:clk  D=tap:u_ingest.ready_q RESET_B=reset:u_ingest.ready_q register=u_ingest.ready_prev_q -> move:u_ingest.ready_q
+
+# GRANT OF THE TAKE
+ready_run_prev_q flop:clk D=q:u_ingest.ready_run_q RESET_B=reset:u_ingest.ready_run_q register=u_ingest.ready_run_prev_q -> d:u_ingest.beat_run_q
