@@ -100,8 +100,9 @@ $(SIM)/fourstate.pass: $(SIM)/inputs.sha256
 
 # FABRIC RESET IN THE RUN CROSSING
 # A bench of its own beside the locked one: hresetn in each hclk cycle after a write of RUN and
-# after a core reset with RUN at 1, under both simulators at both core clock periods. The rtl/ of
-# RESET_RUN_SRC is run, so revision B's copy and older revisions run the same bench.
+# after a core reset with RUN at 1, and RUN set for one or two hclk cycles with no reset, under
+# both simulators at both core clock periods. The rtl/ of RESET_RUN_SRC is run, so revision B's
+# copy and older revisions run the same bench.
 RESET_RUN_SRC ?= .
 RESET_RUN ?= $(BUILD)/reset_run
 RESET_RUN_ARGS ?=

@@ -6,6 +6,7 @@ module rmdec_reset_run_tb;
   localparam logic [11:0] CTRL   = 12'h000;
   localparam logic [11:0] CODE   = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] COUNT  = 12'h00C;
 
   localparam logic [31:0] RUN        = 32'h0000_0001;
   localparam logic [31:0] CODE_RESET = 32'h0000_0A03;
@@ -15,10 +16,12 @@ module rmdec_reset_run_tb;
   // CASES
   localparam int AFTER_WRITE      = 0;  // hresetn counted from the edge that sets RUN
   localparam int AFTER_CORE_RESET = 1;  // hresetn counted from the edge at which rst_n rises
+  localparam int SHORT_RUN        = 2;  // RUN set for one or two hclk cycles, no reset
   localparam int FIRST_OFFSET     = -1; // the edge that ends the address phase of the write
   localparam int LAST_OFFSET      = 8;
   localparam int STOP_OFFSETS     = 4;  // offsets 0 to 3 also run with the source stopping
   localparam int SKEWS            = 4;  // clk phases of each case
+  localparam int SHORT_SKEWS      = 16; // clk phases of each short run
 
   localparam int FRAME_BEATS  = 16;     // RM(0,6) and RM(1,6): 64 LLRs, four to a beat
   localparam int RESET_CYCLES = 8;      // hresetn low time in hclk cycles
@@ -26,12 +29,15 @@ module rmdec_reset_run_tb;
 
   // The rest of a 16-beat frame, its decode, its message and BUSY's crossing take about 100
   // clk cycles. An RM(3,10) frame takes 256 beats and about 2,400 cycles to decode.
-  localparam int BUSY_LIMIT = 400;      // clk cycles from the release of hresetn
+  localparam int BUSY_LIMIT = 400;      // clk cycles from the release of hresetn or the stop
   localparam int HANG_LIMIT = 8000;     // clk cycles waited more to report how a late case ends
+  localparam int TAKE_LIMIT = 10;       // clk cycles from the stop for beat 0 of a short run
+  localparam int PHASE_CYCLES = 4;      // hclk cycles after which clk edges fall at the same phase
 
   // CLOCKS
   real    clk_period = 8.0;
   real    clk_skew = 0.0;
+  real    clk_origin = 0.0;             // rising hclk edge that clk_skew counts from
   bit     clk_on = 1'b0;
   logic   clk = 1'b0;
   logic   hclk = 1'b0;
@@ -259,6 +265,23 @@ module rmdec_reset_run_tb;
     read_value = hrdata;
   endtask
 
+  // Two writes to one register, the second address phase in the data phase of the first.
+  task automatic ahb_write_pipelined(input logic [11:0] address, input logic [31:0] first, input logic [31:0] second);
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = address;
+    @(negedge hclk);
+    hwdata = first;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = second;
+    @(posedge hclk);
+  endtask
+
   task automatic expect_register(input logic [11:0] address, input logic [31:0] want, input string what);
     logic [31:0] value;
     ahb_transfer(1'b0, address, 32'h0, value);
@@ -299,6 +322,7 @@ module rmdec_reset_run_tb;
     clk_on = 1'b0;
     #(clk_period + 0.5);
     @(posedge hclk);
+    clk_origin = $realtime;
     #(skew);
     clk_skew = skew;
     clk_on = 1'b1;
@@ -334,19 +358,23 @@ module rmdec_reset_run_tb;
   endtask
 
   // ONE CASE
-  // After the fabric reset the core must finish what it took and go idle. Every frame it
-  // took has 16 beats and gives one message word with msg_last, and at most one more beat is
-  // taken, kept for the next run.
+  // After the fabric reset or the stop the core must finish what it took and go idle. Every
+  // frame it took has 16 beats and gives one message word with msg_last, and at most one more
+  // beat is taken, kept for the next run. Only the beat after a stopped frame's last beat is
+  // kept, so a kept beat with no frame before it was admitted by RUN and has lost its frame.
   task automatic run_case(input int kind, input int offset, input bit mid, input bit stop, input real skew);
     logic [31:0] value;
     bit          idle;
     int          busy_cycles;
     int          late_cycles;
     string       longest_note;
+    string       after;
+    logic [31:0] code;
     int          frames;
     int          extra;
     int          quiet_beats;
     int          quiet_words;
+    int          origin_cycles;
     int          ready_cycles;
     longint      start;
 
@@ -355,17 +383,22 @@ module rmdec_reset_run_tb;
     if (kind == AFTER_WRITE) begin
       case_name = "write";
       code_r = 1;
-    end else begin
+    end else if (kind == AFTER_CORE_RESET) begin
       case_name = "core_reset";
       code_r = 0;
+    end else begin
+      case_name = "short_run";
+      code_r = 1;
     end
-    case_name = {case_name, $sformatf(" %0d", offset), mid ? " mid" : " edge"};
+    case_name = {case_name, $sformatf(" %0d", offset)};
+    if (kind != SHORT_RUN) case_name = {case_name, mid ? " mid" : " edge"};
     if (stop) case_name = {case_name, " stop"};
+    code = {20'h0, 4'd6, 6'd0, 2'(code_r)};
     block_reset(skew);
 
     // CODE AND START
-    ahb_transfer(1'b1, CODE, {20'h0, 4'd6, 6'd0, 2'(code_r)}, value);
-    expect_register(CODE, {20'h0, 4'd6, 6'd0, 2'(code_r)}, "CODE before the start");
+    ahb_transfer(1'b1, CODE, code, value);
+    expect_register(CODE, code, "CODE before the start");
     expect_register(STATUS, 32'h0, "STATUS before the start");
     source_on = 1'b1;
 
@@ -379,6 +412,28 @@ module rmdec_reset_run_tb;
           fabric_reset_after(offset + 1, mid);
         end
       join
+    end else if (kind == SHORT_RUN) begin
+      // The writes start a whole number of PHASE_CYCLES after clk_origin, so that the skew
+      // alone sets where RUN falls against clk. The clk cycles of block_reset would otherwise
+      // shift them by an hclk cycle at some skews, and at 6.666 ns those repeat other phases.
+      @(posedge hclk);
+      origin_cycles = $rtoi(($realtime - clk_origin) / HCLK_PERIOD + 0.5);
+      repeat ((PHASE_CYCLES - origin_cycles % PHASE_CYCLES) % PHASE_CYCLES) @(posedge hclk);
+
+      // RUN is set for offset hclk cycles: pipelined writes for one, an idle cycle between
+      // them for two. The source finishes only once beat 0 is taken, since a source that
+      // finishes at a frame boundary offers nothing.
+      if (offset == 1) begin
+        ahb_write_pipelined(CTRL, RUN, 32'h0);
+      end else begin
+        ahb_transfer(1'b1, CTRL, RUN, value);
+        ahb_transfer(1'b1, CTRL, 32'h0, value);
+      end
+      start = clk_cycle;
+      while (beats == 0 && clk_cycle - start < longint'(TAKE_LIMIT)) begin
+        @(posedge clk);
+      end
+      source_finish = 1'b1;
     end else begin
       ahb_transfer(1'b1, CTRL, RUN, value);
       start = clk_cycle;
@@ -414,8 +469,9 @@ module rmdec_reset_run_tb;
       fail($sformatf("after BUSY read 0: %0d more beats, %0d more words, llr_ready not 0 in %0d cycles",
                      beats - quiet_beats, words - quiet_words, ready_cycles));
     end
-    expect_register(CTRL, 32'h0, "CTRL after the fabric reset");
-    expect_register(CODE, CODE_RESET, "CODE after the fabric reset");
+    after = kind == SHORT_RUN ? "after the stop" : "after the fabric reset";
+    expect_register(CTRL, 32'h0, {"CTRL ", after});
+    expect_register(CODE, kind == SHORT_RUN ? code : CODE_RESET, {"CODE ", after});
 
     // COUNTS
     frames = beats / FRAME_BEATS;
@@ -426,7 +482,11 @@ module rmdec_reset_run_tb;
                      beats, FRAME_BEATS));
     end
     if (extra == 1 && frames == 0) begin
-      $display("NOTE %s: one beat taken and kept with no frame before it", case_name);
+      fail("one beat taken and kept with no frame before it: RUN admitted it, so it must start a frame");
+    end
+    if (kind == SHORT_RUN && frames != 1) begin
+      fail($sformatf("%0d beats taken: a short run takes exactly one frame of %0d beats, and at most one beat after it",
+                     beats, FRAME_BEATS));
     end
     longest_note = "";
     if (longest == 6) longest_note = " (RM(3,10))";
@@ -439,6 +499,9 @@ module rmdec_reset_run_tb;
     end
     if (unknown_outputs != 0) begin
       fail($sformatf("llr_ready, msg_valid or msg_last unknown in %0d clk cycles", unknown_outputs));
+    end
+    if (kind == SHORT_RUN) begin
+      expect_register(COUNT, 32'(messages), "COUNT after the stop");
     end
     $display("NOTE %s: clk %0.3f ns from %0.3f ns after hclk, %0d beats, %0d words, %0d messages, BUSY %s after %0d clk cycles",
              case_name, clk_period, clk_skew, beats, words, messages, idle ? "0" : "1", busy_cycles);
@@ -484,6 +547,15 @@ module rmdec_reset_run_tb;
           end
         end
       end
+    end
+
+    // SHORT RUNS
+    for (int length = 1; length <= 2 && setup_errors == 0; length++) begin
+      for (int j = 0; j < SHORT_SKEWS; j++) begin
+        skew_ps = (377 + 1130 * group + period_ps * j / SHORT_SKEWS) % period_ps;
+        run_case(SHORT_RUN, length, 1'b0, 1'b0, skew_ps / 1000.0);
+      end
+      group++;
     end
 
     // VERDICT
