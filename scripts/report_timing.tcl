@@ -25,9 +25,6 @@ if {$spef eq "placement"} {
   source $rc_script
   estimate_parasitics -placement
 } else {
-  set ::clock_tree_built 1
-  source $sdc
-  set_propagated_clock [all_clocks]
   if {![file exists $spef]} { error "report_timing: no SPEF $spef" }
   read_spef $spef
 
@@ -58,6 +55,13 @@ if {$spef eq "placement"} {
   if {$unannotated ne ""} {
     error "report_timing: $spef has no parasitics for [llength $unannotated] loaded drivers, such as [lrange $unannotated 0 4]"
   }
+
+  # The port budgets count from the mean clock arrival at the registers, which the SDC finds
+  # when it is read. It is read after the parasitics, as the sign-off reads it, or it picks
+  # its reference register by unloaded wires.
+  set ::clock_tree_built 1
+  source $sdc
+  set_propagated_clock [all_clocks]
 }
 
 # OBJECTS
