@@ -291,8 +291,8 @@ LLR port
 - At a frame boundary, the ready that admitted a beat decides whether it
   starts a frame, as in revision A: a ready raised while RUN was 1 starts one
   even when RUN has fallen by the edge that takes the beat. A RUN that the
-  core sees for a single ``clk`` cycle therefore takes one whole frame, which
-  is decoded (case S7).
+  core sees for a single ``clk`` cycle raises ready for one cycle, and a beat
+  taken on it starts a frame, which is then completed and decoded (case S7).
 - The other rules of the LLR port hold as in revision A.
 
 TIE

@@ -1,5 +1,5 @@
-Run 20: release 1.3, the core's copy of CODE and CI on revision B's ECO route
-==============================================================================
+Run 20: the core's copy of CODE and CI on revision B's ECO route
+================================================================
 
 Run 20 mends a fault of the RUN crossing that a fabric reset could reach,
 makes CI judge revision B's ECO route, builds a new layout of revision A with
