@@ -31,7 +31,7 @@ rmdec_revb,bench_codeword_cycles,2749
 rmdec_revb,cell_area_um2,2.46883e+06
 rmdec_revb,core_area_um2,5.71101e+06
 rmdec_revb,die_area_um2,5.81719e+06
-rmdec_revb,excepted_endpoints,2314
+rmdec_revb,excepted_endpoints,2316
 rmdec_revb,exceptions,17
 rmdec_revb,hold_slack_ns,0.07869
 rmdec_revb,max_delays_ns,14.666
@@ -45,7 +45,7 @@ rmdec_revb_150,bench_codeword_cycles,2749
 rmdec_revb_150,cell_area_um2,2.46883e+06
 rmdec_revb_150,core_area_um2,5.71101e+06
 rmdec_revb_150,die_area_um2,5.81719e+06
-rmdec_revb_150,excepted_endpoints,2314
+rmdec_revb_150,excepted_endpoints,2316
 rmdec_revb_150,exceptions,17
 rmdec_revb_150,hold_slack_ns,0.07869
 rmdec_revb_150,max_delays_ns,6.666
