@@ -60,6 +60,10 @@ T1   trial placement, RTL         placement   -0.18    -0.60  -0.49       -     
      new layout of both           (four       (150)
      revisions (release bars)     configs)    +0.929
                                               (125)
+21   release 1.3: revision B's    sign-off    +0.227   0.00   +0.086      0       0 (sign-off DRC: 0)    2.46
+     grant of the take on run     (four       (150)
+     20's layout (release bars)   configs)    +0.929
+                                              (125)
 ===  ===========================  ==========  =======  =====  ==========  ======  =====================  ==========
 
 Run T1 was a trial of the placement scripts on an RTL snapshot and has no
@@ -86,4 +90,6 @@ is the release run of release 1.2 on run 18's layout, four configurations
 layout of a126565, judged by whole sign-off runs with the release bars in
 the working tree; its first rmdec run failed only the record, which held
 the old count of excepted endpoints, and its record describes what ran
-after it.
+after it. Run 21 is the release run of release 1.3 on run 20's layout with
+revision B rebuilt; revision B's first whole runs failed only the record,
+and its figures are those of the runs after the record was renewed.

@@ -37,7 +37,9 @@ failing test, written in its commit. The derivation is in `doc/spec.rst`
 (Floorplan). Release 1.1 changed the RTL for power, each commit naming the
 power figure behind it, and the floorplan holds the frozen core of 6,100
 sites by 516 rows. Run 20 changed the register block to mend a fabric reset
-that meets a start (review finding S6, commit a6699a7).
+that meets a start (review finding S6, commit a6699a7), and run 21 changed
+revision B's LLR patch so that a beat is judged by the RUN of the ready that
+admitted it (review finding S7, commit d6a95b7).
 
 ## Releases
 
@@ -48,13 +50,14 @@ that meets a start (review finding S6, commit a6699a7).
 | 1.1 | c1f0ee0 | the power recovery: per-bank stage SRAM enables and 15 clock gates, 51.72 mW against at most 56.3 mW | `runs/r15-release-1.1.rst` |
 | 1.1.1 | 130ba21 | release 1.1's cells, filled and held to the kit's density rules, with the release bars | `runs/r17-release-1.1.1.rst` |
 | 1.2 | eca321c | a new base for a 150 MHz grade beside the 125 MHz one, one layout per revision signed off at both: the SRAM clock lead planned in the tree stage, scan stitched in clock-gate runs (hold buffers 4,214 to 2,616), a 0.8 ns slew cap, shift mode in the repairs | `runs/r18-150mhz-grade.rst`, `runs/r19-release-1.2.rst` |
+| 1.3 | ac62187 | the core's copy of CODE (review finding S6), revision B's RUN grant of the take (S7), a new layout of both revisions (1,889 hold buffers), CI on revision B's ECO route, timing reports that equal the sign-off's | `runs/r20-code-copy.rst`, `runs/r21-release-1.3.rst` |
 
 Each release builds from its commit. The commits after release 1.2 up to
 a6699a7 add records and documents only, with one exception: 6333611 gives
 revision B's 150 MHz timing reports a folder of their own in the Makefile,
-which no layout stage and no sign-off check reads. From a6699a7 on, main
-holds run 20's RTL, bench, checks and layout (the section Run 20 below),
-which no release has yet.
+which no layout stage and no sign-off check reads. Release 1.3 holds run 20's
+RTL, bench, checks and layout of revision A and run 21's revision B (the
+sections Run 20 and Release 1.3 below).
 
 Release 1.1.1 keeps release 1.1's cells and routing and adds a fill stage
 after the last routing of each revision. Metal fill on Metal1 to TopMetal2
@@ -152,9 +155,53 @@ with 31 at each grade, the frozen base held, the record compared and the
 density rules included (+0.929 ns at 125 MHz, +0.227 ns at 150 MHz, hold
 +0.086 ns, 52.57 and 62.82 mW). The first run of revision A at 125 MHz had
 failed only the record, which held release 1.2's count of excepted
-endpoints; a record run of the exceptions check renewed it (79da15a). The
-kit's extra rules have not run on these masks, and the whole runs used the
-working tree, not a clean clone, so run 20 is not a release yet (Status).
+endpoints; a record run of the exceptions check renewed it (79da15a). Run
+21 signed the same layout off again from a clean clone as release 1.3.
+
+## Release 1.3 (run 21)
+
+Release 1.3 is run 20's layout of revision A with revision B rebuilt on it
+in run 21, signed off from a clean clone at both grades. Run 21 mends one
+fault of revision B and finds why our timing reports read the LLR capture
+path apart from the sign-off.
+
+- With revision B's registered ready, a RUN that the core saw for a single
+  `clk` cycle admitted one beat, which was judged by RUN one cycle after the
+  ready that admitted it: the beat was kept as beat 0 of the next run and
+  nothing was decoded, where revision A decodes the frame (review finding
+  S7). The LLR patch delays that grant with the take (d6a95b7), on one more
+  spare flop: 78 spares used, 3,496 left.
+- The reset-run bench fails a beat kept with no frame before it, and runs
+  RUN for one or two `hclk` cycles with no reset (248 cases a period): run
+  20's revision B fails 38 and 30 of them, both revisions now pass every one
+  (8dce833).
+- Our timing reports read the parasitics before the SDC, as the sign-off
+  does, so the port budgets count from the same reference register, and they
+  give the sign-off's worst setup and hold: 0.929 ns, 0.226 ns at 150 MHz
+  and 0.086 ns, against 0.929, 0.227 and 0.086 ns (7fa8586).
+- The hand-off views and reports are built on this layout, and the
+  integration notes give their figures.
+- The interface gives BUSY at 0 at least 8 `hclk` cycles after the last
+  message word (the sequencer of RM(2,10) ends 6 `clk` cycles after it).
+
+From a clean clone of 7fa8586, `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=1 SIGNOFF_CORES=14 THREADS=8` with an empty HOME built both
+revisions, whose final DEFs equal the working build's and the CI dry run's
+byte for byte, and gave SIGNOFF PASS on revision A at both grades (29 checks
+passed at each, the record compared and the density rules included).
+Revision B failed only the record, which held run 20's count of excepted
+endpoints (2314; the grant flop makes it 2316). The record was renewed by
+record runs of the exceptions check (ac62187), the clone was fast-forwarded
+to that commit, whose changes are documents, the record and the open list,
+and revision B ran whole again with the release bars: SIGNOFF PASS at
+125 MHz (31 passed, the frozen base held) and SIGNOFF PASS (31 passed) at 150 MHz. Every
+own check of `make signoff` then ran to its end in the same clone and
+passed. In revision A's runs the sign-off's lock check was not applicable,
+because the clone had no lock folder beside it; it passed in runs of its
+own on the same clone (Status). Release 1.3 is commit ac62187, the commit
+of revision B's runs; the commits after it add documents only. A CI dry run
+of 8dce833 in a clean clone with an empty HOME passed in 43 minutes. The
+kit's extra rules have not run on these masks (Status).
 
 ## Targets and results
 
@@ -212,42 +259,46 @@ the fast corner, with the sign-off's extraction.
 | Equivalence | two proofs EQUIVALENT | two proofs EQUIVALENT | the same netlists | the same netlists | `make equivalence-final`, `make revb-equivalence` |
 | Sign-off | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | run 19 |
 
-### Run 20 (not a release)
+### Release 1.3 (runs 20 and 21)
 
-The figures come from the whole sign-off runs of run 20 with the release
-bars (`signoff run signoff/NAME.toml -j 14 --release` in the working tree at
-79da15a, the layout that a126565 builds), unless another source is named.
+The figures come from the release run of run 21 (`make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of 7fa8586, and revision B's
+configurations run whole again with the renewed record), on run 20's layout
+of revision A and run 21's revision B, unless another source is named. They
+equal run 20's working-tree runs for revision A.
 
 | Target | 125 MHz grade, A | 125 MHz grade, B | 150 MHz grade, A | 150 MHz grade, B | Source |
 |---|---|---|---|---|---|
-| Core clock, setup | +0.929 ns of 8.0 ns (LLR capture) | +0.929 ns | +0.227 ns of 6.666 ns | +0.227 ns | sign-off slack check |
+| Core clock, setup | +0.929 ns of 8.0 ns (LLR capture) | +0.929 ns | +0.227 ns of 6.666 ns (the 512x64 read) | +0.227 ns | sign-off slack check |
 | Hold | +0.086 ns | +0.087 ns | +0.086 ns | +0.087 ns | sign-off slack check |
-| Shift mode, setup | +1.512 ns (6.666 ns bound) | the same | +1.512 ns | +1.512 ns | sign-off slack check |
+| Shift mode, setup | +1.512 ns (6.666 ns bound) | the same | +1.512 ns | the same | sign-off slack check |
 | RM(3,10) codeword | 2,749 cycles (at most 3,000) | 2,749 cycles | 2,749 cycles | 2,749 cycles | sign-off bench check |
 | Power, bench workload | 52.57 mW at 125 MHz (at most 56.3 mW; release 1.2: 52.27) | 52.57 mW | 62.82 mW at 150 MHz (at most 67.5 mW) | 62.81 mW | sign-off power check and goals |
-| Size | 120,956 synthesized cells; cell area 2,458,285 um2 | 120,534 synthesized cells (its own synthesis); 77 spares rewired, no cell added, removed, moved or resized | the same | the same | sign-off size, placement and frozen checks |
+| Size | 120,956 synthesized cells; cell area 2,458,285 um2 | 120,763 synthesized cells (its own synthesis); 78 spares rewired, no cell added, removed, moved or resized | the same | the same | sign-off size, placement and frozen checks |
 | Outline | core 2928.0 x 1950.5 um, die 5,817,191 um2 | the same | the same | the same | sign-off placement check and goals |
-| Static IR drop | 0.07% (VDD 0.792 mV, VSS 0.709 mV) | 0.07% (VDD 0.800 mV, VSS 0.713 mV) | 0.07% (VDD 0.888 mV, VSS 0.713 mV) | 0.07% (VDD 0.888 mV, VSS 0.717 mV) | sign-off IR check |
-| Signal layers | Metal1 to Metal5, 0 router violations, 0 antenna violations | the same, 177 nets rerouted by the ECO; paths through the 77 spares keep +0.908 ns setup at 150 MHz and +0.170 ns hold | the same files | the same files | sign-off routing and antenna checks; ECO stage summary |
-| Spares | 346 sets, 2% of the cell area and 100 um reach held | 77 used, 3,497 left | the same | the same | floorplan check; `make spares-report` |
+| Static IR drop | 0.07% (VDD 0.792 mV, VSS 0.709 mV) | 0.07% (VDD 0.799 mV, VSS 0.713 mV) | 0.07% (VDD 0.888 mV, VSS 0.713 mV) | 0.07% (VDD 0.888 mV, VSS 0.717 mV) | sign-off IR check |
+| Signal layers | Metal1 to Metal5, 0 router violations, 0 antenna violations | the same, 181 nets rerouted by the ECO (212 nets whose wires changed, by the sign-off's count); paths through the 78 spares keep +0.901 ns setup at 150 MHz and +0.146 ns hold | the same files | the same files | sign-off routing and antenna checks; ECO stage summary |
+| Spares | 346 sets, 2% of the cell area and 100 um reach held | 78 used, 3,496 left | the same | the same | floorplan check; `make spares-report` |
 | Hold buffers | 1,889 (release 1.2: 2,616) | the same | the same | the same | layout logs |
 | Clock slew at flops, typical | 63.3 ps (150 ps) | 63.3 ps | 63.3 ps | 63.3 ps | sign-off clocks check |
 | Density | Metal2 35.98% the closest to its limit (at least 35%) | Metal2 35.97% | the same files | the same files | sign-off DRC check with `density`; `scripts/density_report.py` |
-| DRC with density, LVS | 0 markers (590 rules and density, 50 min); LVS clean | 0 markers (590 rules and density, 53 min); LVS clean | 0 markers (590 rules and density, 48 min); LVS clean | 0 markers (590 rules and density, 50 min); LVS clean | sign-off drc and lvs checks |
+| DRC with density, LVS | 0 markers (590 rules and density, 51 min); LVS clean | 0 markers (590 rules and density, 50 min); LVS clean | 0 markers (590 rules and density, 48 min); LVS clean | 0 markers (590 rules and density, 51 min); LVS clean | sign-off drc and lvs checks |
 | DRC, the kit's extra rules | not run (open) | not run (open) | the same files | the same files | - |
-| Base layers | - | XOR empty | - | XOR empty | `make xor` (CI dry run) |
-| Equivalence | two proofs EQUIVALENT | two proofs EQUIVALENT | the same netlists | the same netlists | `make equivalence-final`, `make revb-equivalence` (CI dry run) |
-| Sign-off | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | SIGNOFF PASS (`--release`, 30 passed) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held) | run 20 |
+| Base layers | - | XOR empty | - | XOR empty | `make xor` |
+| Equivalence | two proofs EQUIVALENT | two proofs EQUIVALENT | the same netlists | the same netlists | `make equivalence-final`, `make revb-equivalence` |
+| Sign-off | SIGNOFF PASS (`--release`, 29 passed; lock passed in its own run, see above) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held, the renewed record compared) | SIGNOFF PASS (`--release`, 29 passed; lock as at 125 MHz) | SIGNOFF PASS (`--release`, 31 passed, the frozen base held, the renewed record compared) | run 21 |
 
 ## Revision B
 
 Revision B (`eco/`, the specification's Revision B section, the interface's
 Revision B section) has two changes on spare cells: the LLR port's take on
 the previous cycle's ready with a 4-free threshold and a stop tail, and the
-TIE bit of STATUS, which awaits the customer's approval. The patches apply
+TIE bit of STATUS, which awaits the customer's approval. Since run 21 the LLR
+patch also delays the RUN grant that decides whether a beat starts a frame,
+so that it belongs to the ready that admitted the beat. The patches apply
 to a copy under `build/revb` (`make revb-rtl`), and a revision B with the LLR
 patch alone builds too. The ECO stage (`make revb-eco`) maps the gate lists
-of `eco/*.gates` onto 77 spares of revision A's final layout, found by
+of `eco/*.gates` onto 78 spares of revision A's final layout, found by
 register and port names, reroutes only the touched nets, and writes the DEF,
 netlist and merged GDS under `build/revb/layout`. `make xor` compares the GDS
 with revision A's on every base layer, and `make spares-report` lists the
@@ -256,7 +307,8 @@ three faults (TIE never cleared, two reset leaves at fanout 9, two ports
 without a buffer); their causes and fixes are in run 12's record. On release
 1.1's base the same lists map onto 77 of its spares (run 15), on release
 1.2's base onto 77 of its spares (run 18), and on run 20's layout onto 77
-of its spares, with 3,497 left. The spare flop that holds the tie flag is
+of its spares in run 20 and 78 since run 21, with 3,496 left. The spare flop
+that holds the tie flag is
 `spare_74_9` on run 20's layout (`spare_183_9` in release 1.2,
 `spare_124_9` in release 1.1), and the revision B configurations name it in
 the crossing that qualifies the flag. The ECO stage ends its log with one
@@ -272,15 +324,23 @@ metal afterwards and copies revision A's Activ fill unchanged.
 
 ## Status
 
-Release 1.2 (commit eca321c) is the latest release. Main holds run 20 (from
-a6699a7): the mend of the CODE crossing, its bench, CI on revision B's ECO
-route and a new layout of both revisions, signed off with the release bars
-on both revisions at both grades (run 20). It is not a release yet: the
-kit's extra rules have not run on its masks, and its sign-off ran in the
-working tree, not in a clean clone.
+Release 1.3 (commit ac62187) is the latest release: run 20's layout of
+revision A and run 21's revision B, signed off from a clean clone with the
+release bars on both revisions at both grades (run 21).
 
 Closed:
 
+- Revision B's judgement of the first beat of a short run (review finding
+  S7, run 21): the LLR patch takes the RUN grant of the ready that admitted
+  the beat, with a bench case that fails on run 20's revision B and passes
+  on both revisions now.
+- The report script's difference from the sign-off on the LLR capture path
+  (run 21): its cause was the order in which the script read the SDC and the
+  parasitics; our reports now equal the sign-off's worst setup and hold.
+- The interface's bound on BUSY after the last message word (8 `hclk`
+  cycles, derived from the RTL and measured for every code).
+- The hand-off views and reports and the integration notes' figures, rebuilt
+  on run 20's layout and run 21's revision B.
 - The fault of review finding S6, a fabric reset that meets a start (run 20):
   the core's copy of CODE and the later RUN, with a bench of its own that
   fails before the mend and passes after it on both revisions; the
@@ -305,41 +365,37 @@ Closed:
 
 Open, or not checked:
 
-- The kit's extra DRC rules have not run on run 20's masks, nor on release
-  1.2's. Three attempts on revision A beside run 20's sign-off runs were
-  stopped by our memory guard with 6.5, 4.8 and 2.7 GB left; they need a
-  session of their own, about two hours for each revision. Release 1.2's
-  masks, built again from its commit on this machine, are not the same
-  file as run 19's (final DEF `4973aace...` against `f7532b6f...`, with the
-  same tools and figures), so they can no longer be checked as released.
-- Revision B, when the core sees RUN for exactly one `clk` cycle, takes one
-  beat, keeps it as beat 0 of the next run and decodes nothing, where
-  revision A takes and decodes the frame (found by the reset-run bench, run
-  20): its LLR patch judges that beat by the grant of the wrong cycle. The
-  interface does not say which is right; no change was made.
-- The hand-off views and reports and the integration notes' figures are
-  release 1.2's; they were not rebuilt on run 20's layout.
-- Run 20's layout has 1,889 hold buffers (release 1.2: 2,616). Most hold
-  paths between flops behind different clock gates, whose clocks the SRAM
-  lead slows; the buffer trial of run 19 and its next step (lead rounds after
-  the buffers) were not repeated on it.
+- The kit's extra DRC rules have not run on release 1.3's masks, nor on
+  release 1.2's. In run 21 both were started at the session's start and
+  stopped after 31 and 11 minutes to give the memory to the release run,
+  since a whole sign-off run (up to 37 GB) and an extra-rule run do not fit
+  side by side in 47 GB; each needs about two hours with nothing heavy
+  beside it. Release 1.2's masks, built again from its commit on this
+  machine, are not the same file as run 19's (final DEF `4973aace...`
+  against `f7532b6f...`), so they can no longer be checked as released.
+- In release 1.3's whole runs of revision A the sign-off's lock check was
+  not applicable, since the clone had no lock folder beside it; it passed in
+  runs of its own (`--only lock`) on the same clone and commit, and in
+  revision B's whole runs.
+- 1,889 hold buffers (release 1.2: 2,616). Most hold paths run between
+  flops behind different clock gates, whose clocks the SRAM lead slows; the
+  buffer trial of run 19 and its next step (lead rounds after the buffers)
+  were not repeated on this layout.
 - The fill's power is not measured and the sign-off's extraction does not
   read the fill (run 17); the fill's own effect on timing was measured on
   release 1.1.1 only.
-- Our timing reports read the worst LLR capture path 12 ps better than the
-  sign-off at 125 MHz on release 1.2, where the timer correlation agrees
-  within 0.6 ps; the cause in the report script was not analysed.
 - The stage memory check runs in our own simulations only, since the
   sign-off refuses a bench that reaches inside the design.
 - Surviving mutants that no port can show (14 and 107), and the power-only
   ones that the unit benches kill (12 and 105), as before.
-- The sign-off's rtl check is not a full proof; our timer's reference-pin
-  output pessimism; the sign-off's older cell models; the known weaknesses
-  of our own checks; the unused power levers of run 14 (all as in run 17's
-  record). The ECO stage's slack figures are rounded to 1 ps before the
-  worst through the spares is taken.
-- `tb/pending` is the open list. It holds the two extra-rule runs on run
-  20's masks (`rmdec_extra:drc`, `rmdec_revb_extra:drc`).
+- The sign-off's rtl check is not a full proof (89 of 56,481 compare points
+  of revision B rest on random cycles); our timer's reference-pin output
+  pessimism (159 ps at `llr_ready`, 68 ps at `msg_data[0]`); the sign-off's
+  older cell models; the known weaknesses of our own checks; the unused power
+  levers of run 14 (all as in run 17's record). The ECO stage's slack
+  figures are rounded to 1 ps before the worst through the spares is taken.
+- `tb/pending` is the open list. It holds the two extra-rule runs
+  (`rmdec_extra:drc`, `rmdec_revb_extra:drc`).
 
 ## Use
 
@@ -354,7 +410,8 @@ runs each step.
   design, bench, coverage and mutant checks of both revisions, the model's
   tests, the unit benches of the leaf engine, the SRAM wrappers and the stage
   memory with their mutant test, the bench of a fabric reset that meets a
-  start on both revisions (`make reset-run`, `make reset-run-revb`), the
+  start and of short runs on both revisions (`make reset-run`,
+  `make reset-run-revb`), the
   stage memory check's test, the four-state reset check, the flow through detailed routing and fill with a
   check of the routed layout, the scan shift
   check and its test, the early sign-off on the placed DEF at the 150 MHz
